@@ -1,0 +1,552 @@
+=========================================
+Kitale-ICE interference covariance estimator
+=========================================
+
+1 Design
+========
+
+Kitale-ICE keeps the upper-triangular Cholesky factor R of the 16-dimension beam-space
+interference covariance for 64 PRB groups, two carriers of 32 groups each. Bit 5 of the group
+tag selects the carrier. Each residual snapshot x of a group updates that group's factor as
+
+    R' = QR([f R ; x^H]),   f = 1 - 2^-k,
+
+so that R'^H R' = f^2 R^H R + x x^H. The exponent k (4 to 10) is set for each carrier through the
+configuration ring. The update is a triangular array of complex Givens rotations in CORDIC form,
+folded onto eight identical hardened tiles (kitale_tile). The top level (kitale_ice) holds the
+snapshot feeder, the group sequencer, the readout control, the configuration ring and ten
+fakeram_256x128 memories.
+
+The block runs on one compute clock, core_clock, at 1.0625 GHz (941 ps) and accepts one snapshot
+update every 21 cycles, which is 50.6 M updates/s against the 49.2 M/s that the SoC needs
+(64 groups at 28,000 symbols a second, with 27 or 28 snapshots of each group a symbol).
+
+2 Number formats
+================
+
+All values are two's complement integers. Three units are used, as listed in the table below.
+
+=====================  =======  ============================================================
+Quantity               Width    Unit
+=====================  =======  ============================================================
+Snapshot sample I, Q   16       1 snapshot LSB
+Factor entry           16       1 factor LSB = 64 snapshot LSB
+Internal word          20       1/4 factor LSB = 16 snapshot LSB
+=====================  =======  ============================================================
+
+The factor LSB is set by the steady-state diagonal. For a constant element of magnitude |x| the
+diagonal settles at |x| / sqrt(1 - f^2), which is 22.63 |x| at k = 10. A full-scale element
+(I = Q = -32768, |x| = 46,341 snapshot LSB) then gives 16,388 factor LSB, half of the 16-bit range.
+A factor LSB of 32 snapshot LSB would reach 32,777 and saturate, so 64 is used.
+
+The internal word carries 2 guard bits below the factor LSB. Its range is +-131,072 factor LSB,
+which holds every intermediate value (section 3.5). Diagonal entries are real and never negative.
+
+3 Row update
+============
+
+3.1 Array input
+---------------
+
+Each snapshot element x_j = I_j + jQ_j (j = 0 to 15) enters row 0 as the internal element
+
+    e_j.re = I_j >>> 4
+    e_j.im = (-Q_j) >>> 4
+
+where >>> is an arithmetic right shift (truncation toward minus infinity) and -Q_j is formed in
+17 bits, so Q_j = -32768 gives +32768 before the shift. The negation feeds the array with x^H, as
+the update equation requires (R^H R then holds x x^H, whose entry (0, 1) is x_0 conj(x_1)).
+
+3.2 Operations of row i
+-----------------------
+
+Row i receives the elements e_i to e_15 of the snapshot as updated by rows 0 to i-1, and holds the
+entries r_ii (real) and r_ij (complex, j > i). N = 16 micro-rotations, numbered s = 0 to 15, are
+used in each CORDIC operation. The row computes the following, in this order.
+
+1. Quadrant stage. If e_i.re < 0, e_i is negated (both parts) and the quadrant flag q is 1,
+   else q is 0. Every e_j (j > i) of the row is negated when q is 1.
+2. Phase vectoring of (X, Y) = (e_i.re, e_i.im), 16 micro-rotations, giving the phase
+   directions d_0 to d_15 and the magnitude X_16 (times the CORDIC gain).
+3. Magnitude compensation: m = comp20(X_16).
+4. Phase rotation of every e_j (j > i) with the directions d_s: (U, V) = (e_j.re, e_j.im),
+   giving (U_16, V_16), then u_j = comp20(U_16), v_j = comp20(V_16).
+5. Forgetting scale of every entry of the row: a_ii = scale(r_ii, k), and
+   a_ij.re = scale(r_ij.re, k), a_ij.im = scale(r_ij.im, k).
+6. Theta vectoring of (X, Y) = (a_ii, m), 16 micro-rotations, giving the theta directions
+   t_0 to t_15 and X_16.
+7. New diagonal: r_ii' = comp16(X_16).
+8. Theta rotation with the directions t_s of (U, V) = (a_ij.re, u_j) and, separately, of
+   (U, V) = (a_ij.im, v_j), for every j > i. The new entries are
+   r_ij'.re = comp16(U_16 of the first) and r_ij'.im = comp16(U_16 of the second). The
+   elements passed to row i+1 are e_j'.re = compE(V_16 of the first) and
+   e_j'.im = compE(V_16 of the second).
+
+3.3 Micro-rotations
+-------------------
+
+Micro-rotation s takes (X_s, Y_s) to (X_s+1, Y_s+1). In vectoring, the direction is
+d_s = 1 when Y_s >= 0, else 0. In rotation, the direction is taken from the vectoring of the same
+row. With direction 1:
+
+    X_s+1 = X_s + (Y_s >>> s)
+    Y_s+1 = Y_s - (X_s >>> s)
+
+and with direction 0:
+
+    X_s+1 = X_s - (Y_s >>> s)
+    Y_s+1 = Y_s + (X_s >>> s)
+
+All values are 20-bit internal words. The shifts truncate, and no rounding is added. Section 3.5
+shows that no sum leaves the 20-bit range.
+
+3.4 Forgetting scale and gain compensation
+------------------------------------------
+
+Rounding is to nearest, ties to even (RNE). For an integer p and n >= 1, RNE(p / 2^n) is
+q = floor(p / 2^n) plus 1 when the remainder p - q 2^n exceeds 2^(n-1), or equals 2^(n-1) and q is
+odd. sat(v, lo, hi) clamps v into [lo, hi].
+
+The forgetting scale maps a factor entry r (factor LSB) to an internal word:
+
+    scale(r, k) = sat(4 r - RNE(r / 2^(k-2)), -2^19, 2^19 - 1)
+
+which equals RNE(4 r (1 - 2^-k)). The saturation is never active but is part of the definition.
+
+The gain compensation multiplies by C / 2^16 with C = 39,797, which is 2^16 / K rounded, where
+K = 1.6467603 is the gain of 16 micro-rotations. C has the canonical signed-digit form
+2^15 + 2^13 - 2^10 - 2^7 - 2^4 + 2^2 + 2^0. Three forms are used:
+
+    comp20(v) = sat(RNE(v C / 2^16), -2^19, 2^19 - 1)       internal word
+    compE(v)  = sat(RNE(v C / 2^16), -2^17, 2^17 - 1)       element passed to the next row
+    comp16(v) = sat(RNE(v C / 2^18), -2^15, 2^15 - 1)       factor entry
+
+3.5 Ranges
+----------
+
+Elements entering a row lie within [-2^17, 2^17 - 1] on each part: at the array input because of
+the shift, and further on because compE saturates. |e| is then at most 2^17.5, and every phase
+micro-rotation stays below 2^17.5 K = 2^18.2. The theta inputs are at most 2^17 (scaled entry)
+and 2^17.5 (compensated element), so the theta values stay below 2^17 sqrt(3) K = 2^18.5. Both
+bounds are below 2^19, so the 20-bit internal word does not overflow. The only saturations that
+can engage are comp16 on an entry above the factor range and compE on an element above 2^17.
+
+3.6 Accuracy
+------------
+
+The reference model compares the bit-exact update with a double-precision update of
+R^H R = f^2 R^H R + x x^H over random snapshots. The bound that its test holds, and the measured
+figures, are given in section 13.
+
+4 Array and frame schedule
+==========================
+
+4.1 Folding
+-----------
+
+Tile t (t = 0 to 7) holds row t (its forward row) and row 15 - t (its backward row), so every tile
+holds 17 entries, one boundary unit and one rotation unit. A snapshot passes forward through
+rows 0 to 7 in tiles 0 to 7, folds in tile 7, and passes back through rows 8 to 15 in tiles 7 to 0.
+
+4.2 Frames
+----------
+
+The array runs on a fixed frame of 21 cycles. The group sequencer issues one frame header every
+21 cycles, whether the frame carries a snapshot or is empty. Row i receives its frame header and
+elements e_i to e_15 in 16 - i consecutive cycles, starting at its offset. Every row starts at most
+one operation a frame.
+
+4.3 Row latency
+---------------
+
+The row latency L is the number of cycles from e_i at the boundary input of row i to e_i+1' at the
+boundary input of row i+1 in the next tile, through the output register of the tile and the input
+register of the next tile. The pipeline of section 5 gives L = 38.
+
+The backward input of every tile has an alignment delay D_b = (1 - 2L) mod 21 = 9 cycles, so that
+row 15 - t starts exactly 15 - t cycles after row t of the same frame and the rotation unit is
+then busy without a gap. The fold from row 7 to row 8 needs a total delay D_f = (8 - L) mod 21 = 12.
+Tile 7's backward input already adds D_b, so the top puts F = (D_f - D_b) mod 21 = 3 registers on
+tile 7's fold loop (forward output of tile 7 to backward input of tile 7).
+
+4.4 Schedule table
+------------------
+
+The table below gives each row's start, as a cycle count from the start of row 0 of the same
+frame, and the start modulo 21. Rows 0 to 7 start 38 cycles apart. Row 8 starts
+L + F + D_b = 50 cycles after row 7, and each later row L + D_b = 47 cycles after the one before.
+
+====  ====  =======  ===========  ======================================
+Row   Tile  Start    Start mod 21  Rotation unit cycles (mod 21)
+====  ====  =======  ===========  ======================================
+0     0     0        0            1 to 15 (15 cycles)
+1     1     38       17           18 to 10 (14 cycles)
+2     2     76       13           14 to 5 (13 cycles)
+3     3     114      9            10 to 0 (12 cycles)
+4     4     152      5            6 to 16 (11 cycles)
+5     5     190      1            2 to 11 (10 cycles)
+6     6     228      18           19 to 6 (9 cycles)
+7     7     266      14           15 to 1 (8 cycles)
+8     7     316      1            2 to 8 (7 cycles)
+9     6     363      6            7 to 12 (6 cycles)
+10    5     410      11           12 to 16 (5 cycles)
+11    4     457      16           17 to 20 (4 cycles)
+12    3     504      0            1 to 3 (3 cycles)
+13    2     551      5            6 to 7 (2 cycles)
+14    1     598      10           11 (1 cycle)
+15    0     645      15           none
+====  ====  =======  ===========  ======================================
+
+In tile t the rotation unit serves row t for 15 - t cycles and row 15 - t for the t cycles that
+follow, 15 cycles of every 21. Row 15's last diagonal write lands 36 cycles after its start, so a
+snapshot has updated the whole factor 681 cycles (32.4 frames) after it entered row 0.
+
+5 Tile pipeline
+===============
+
+5.1 Boundary unit
+-----------------
+
+The boundary unit takes e_i at cycle a (the cycle in which e_i stands at its input) and is fully
+pipelined. Its stages, named by the cycle in which their register holds the result, are listed in
+the table below.
+
+======================  ===========  ================================================
+Stage                   Result at    Content
+======================  ===========  ================================================
+Quadrant                a+1          e_i after the quadrant stage, flag q
+Phase 0 to 15           a+2 to a+17  (X, Y) after micro-rotation s
+Magnitude compensation  a+18         m
+Diagonal scale          a+18         a_ii (r_ii read from the bank in cycle a+17)
+Theta 0 to 15           a+19 to a+34 (X, Y) after micro-rotation s
+Diagonal compensation   a+35         r_ii'
+Bank write              a+36         r_ii' stands in the bank
+======================  ===========  ================================================
+
+The diagonal recursion, from the read of r_ii in cycle a+17 to its new value standing in the bank
+in cycle a+36, is 19 cycles, within the limit of 20. The same row reads r_ii again 21 cycles
+later, in cycle a+38.
+
+5.2 Rotation unit
+-----------------
+
+Element e_j with j = i + m (m = 1 to 15 - i) arrives at the rotation unit in cycle a + m. Its
+stages follow the boundary unit's one cycle later per element.
+
+======================  ===============  ================================================
+Stage                   Result at        Content
+======================  ===============  ================================================
+Quadrant                a+m+1            e_j negated when q is 1
+Phase 0 to 15           a+m+2 to a+m+17  (U, V) after micro-rotation s
+Phase compensation      a+m+18           u_j, v_j
+Entry scale             a+m+18           a_ij (r_ij read from the bank in cycle a+m+17)
+Theta 0 to 15           a+m+19 to a+m+34 two rotators, (U, V) after micro-rotation s
+Output compensation     a+m+35           r_ij' and e_j'
+Bank write              a+m+36           r_ij' stands in the bank
+Tile output register    a+m+36           e_j' on the forward or backward output
+======================  ===============  ================================================
+
+Every rotator stage has its own direction register (the quadrant flag, d_s or t_s). The boundary
+computes d_s in cycle a+1+s and t_s in cycle a+18+s, and the rotator stage loads it at the end of
+that cycle, which is exactly when the first element of the row reaches the stage. The register
+then holds the value while the row's elements pass and is reloaded for the next row. The element
+e_i+1' of row i reaches the boundary input of row i+1 in cycle a+38, so L = 38.
+
+5.3 Links
+---------
+
+Each tile has a forward and a backward link input and output of the same format. In every cycle
+a link carries one element and a start flag. With the start flag it carries the frame header of
+the row that begins in that cycle, and the element of that cycle is e_i of that row (undefined in
+an empty frame, which carries no elements). The header fields are given in the interface
+description. Rows 0 to 7 take their input from the forward input and rows 8 to 15 from the
+backward input, after the alignment delay. Rows 0 to 7 send their elements and the header on the
+forward output, rows 8 to 14 on the backward output, and row 15 sends nothing.
+
+A row forwards the frame header of every frame, empty or not, 38 cycles after it received it
+(at the next row's boundary input), so that every row learns each frame's group, next group and
+flush request at its own start.
+
+6 Factor store and context banks
+================================
+
+6.1 Record layout
+-----------------
+
+Each tile has one factor store of 256 words of 128 bits. Group g occupies words 4g to 4g+3. A
+record holds 32 slots of 16 bits, slot s in bits 16(s mod 8) + 15 to 16(s mod 8) of word s / 8
+(integer division). For tile t, with forward row t and backward row 15 - t, the slots are used as
+listed in the table below.
+
+==================================  ====================================================
+Slots                               Content
+==================================  ====================================================
+2n and 2n+1, n = 0 to 14 - t        r_t,t+1+n real and imaginary part
+30 - 2t                             r_tt (forward row diagonal)
+31 - 2t                             r_15-t,15-t (backward row diagonal)
+32 - 2t + 2n and 33 - 2t + 2n,      r_15-t,16-t+n real and imaginary part
+n = 0 to t - 1
+==================================  ====================================================
+
+Both diagonals lie in one word, word 3 for tiles 0 to 3 and word 2 for tiles 4 to 7. That word is
+the only one that holds slots of both rows (the shared word).
+
+6.2 Context banks
+-----------------
+
+Each row holds CONTEXT_GROUPS register banks (2 in this design), each holding that row's entries
+for one group, with a group tag and a valid bit. A frame of group g uses the bank that holds g.
+Banks are per row because the two rows of one tile work on frames about 15 row latencies apart,
+which are often of different groups.
+
+6.3 Exchange
+------------
+
+A frame header carries the group of the next frame. When a row sees a header whose next group is
+not held in one of its banks, the store controller chooses the least recently used bank that the
+current frame does not use, writes it back to the store once the last update of its group has
+landed (if it holds a valid group), and then loads the next group into it (prefetch). A row's
+writeback of the shared word is a read-modify-write that changes only that row's slots. The
+controller performs one read-modify-write at a time, so the two rows' writes of the shared word
+never overlap. A prefetch of the shared word takes only the row's own slots.
+
+The group sequencer guarantees the time for this exchange by the rule of section 7.3, so that the
+bank that is to be loaded was last used at least three frames earlier. Its last update has then
+landed 12 cycles before the row's start of the previous frame, and 29 cycles remain until the row
+reads the bank. The worst port demand in that window is two rows' exchanges of at most 9 port
+cycles each. Writebacks for a readout and readout reads take the port only when no exchange waits.
+
+6.4 Clear
+---------
+
+After a compute reset, each store controller writes zero to all 256 words of its store, marks
+every bank empty, and then asserts tile_ready.
+
+7 Top-level units
+=================
+
+7.1 Snapshot feeder and buffers
+-------------------------------
+
+The feeder registers the input beats, writes them into the filling snapshot buffer (one word a
+beat) and reads the other buffer. Each buffer holds 64 snapshots of 4 words. A batch is a run of
+snapshots of one group in one buffer. The filling batch closes when it holds 64 snapshots, when a
+snapshot of another group arrives, or when the reading side has finished its batch and the
+filling batch holds at least one whole snapshot. The buffers then swap. A snapshot of another
+group waits at the input (snapshot_ready low) while the reading side still reads the other
+buffer. In the frame that carries a snapshot, the feeder sends its 16 elements to row 0 in cycles
+0 to 15 of the frame.
+
+7.2 Frame issue
+---------------
+
+The sequencer issues a frame header every 21 cycles. It decides the content of frame n+1 when it
+issues frame n, so that frame n can carry the next group. Frame n+1 carries the next snapshot of
+the reading buffer (or the first of the other buffer, which then closes and swaps), or is empty.
+k is the value applied for the snapshot's carrier when frame n+1 is decided.
+
+7.3 Group switch rule
+---------------------
+
+A frame of group h that follows a frame of group g != h is delayed by one empty frame when the
+frame before g was a frame of a third group, that is, when g had a run of one frame. A group
+switch therefore costs at most one snapshot interval (21 cycles), and runs of two or more
+snapshots switch at no cost.
+
+7.4 Readout
+-----------
+
+A readout request for group g is accepted when no other readout is open, the block is ready, and
+the last snapshot accepted at the snapshot input is not of group g. A request that waits longer
+than 64 frames (1,344 cycles) is accepted regardless. The readout returns the factor after exactly
+those snapshots of g that were accepted at the input before the request was accepted.
+
+Once a request is accepted, the sequencer puts a flush request for g in the header of the first
+frame issued after every snapshot accepted before the request has been issued. It issues no later
+snapshot of g until the readout has read all four words of every tile. Each row writes back the
+bank holding g once g's last update in that row has landed. When both rows of a tile have done so,
+the tile asserts readout_flushed. When all tiles show readout_flushed, the readout control
+fetches the four words of tile 0, then of tile 1, and so on to tile 7, one tile at a time into a
+four-word buffer, and presents them on readout_data. A readout returns 32 words, and readout_last
+marks the last.
+
+8 Configuration ring
+====================
+
+The ring is an 8-bit daisy chain on ring_clock. Every valid byte passes through the block with one
+ring_clock of latency. A packet is four bytes in four consecutive valid cycles. The byte layout and
+the registers are given in the interface description. A write to K0, K1 or CONTROL starts a
+transfer of all three registers into the compute domain through one four-phase handshake (request
+and acknowledge, each through a two-stage synchronizer). The compute side applies them when the
+request is seen, and a new k applies from the first frame decided after that. Status crosses
+back in the same way, repeated whenever the previous transfer has finished.
+
+9 Resets, clock gating and scan
+===============================
+
+9.1 Resets
+----------
+
+core_reset_n and ring_reset_n are asserted asynchronously and released through a two-stage
+synchronizer in their own domains. Other registers have synchronous resets, and datapath registers
+have none. snapshot_ready, readout_request_ready and readout_valid are forced low
+combinationally while core_reset_n is low, so that no transfer completes at the first edge of a
+reset. Each reset must be held low for at least 4 cycles of its own clock, with that clock running.
+
+A compute reset alone empties the array, drops any readout in flight (which then ends without
+readout_last), clears the stores (256 cycles), and reloads the applied configuration from the ring
+registers through the crossing. snapshot_ready and readout_request_ready stay low until both are
+done. If ring_reset_n is low, the reload waits for the ring to leave reset.
+
+A ring reset alone clears the ring registers to their reset values and drops a packet in flight.
+The compute side keeps its applied configuration until the next transfer.
+
+9.2 Clock gating
+----------------
+
+Each tile gates the clock of its units and context banks when it has no frame, exchange or readout
+work, and each bank is also gated by its own write enable. The link and readout input registers
+and the wake-up logic stay on the ungated clock, so an arriving frame header opens the gate in
+time. Every gate is an integrated clock gate behind a wrapper, with its test enable on
+scan_enable, and its enable is forced on during reset. The CONTROL register can turn gating off.
+
+9.3 Scan
+--------
+
+Scan is full. Flip-flops are swapped for scan flip-flops after placement by the project's own
+script. The tile has two chains and the top 16, each holding one tile chain and a share of the
+top's own registers. ASAP7's scan flip-flop has only an inverted output, so chains invert. In
+scan_shift mode (scan_enable = 1, test_mode = 1) test_mode bypasses the reset synchronizers so
+that resets are controlled from the ports.
+
+10 Clocks and modes
+===================
+
+The clocks are listed in the table below.
+
+===========  ===========  ===========  ==========  ===================================
+Clock        Port         func         scan_shift  Note
+===========  ===========  ===========  ==========  ===================================
+core_clock   core_clock   941 ps       10 ns       array, feeder, stores, readout
+ring_clock   ring_clock   10 ns        10 ns       asynchronous to core_clock
+===========  ===========  ===========  ==========  ===================================
+
+Timing is closed at the slow corner (SS, 0.63 V, 100 C) for setup and at the slow and fast (FF)
+corners for hold, with 28 ps of setup and 8 ps of hold uncertainty and 5% OCV. A
+register-to-register path has about 750 ps for logic after uncertainty, OCV, the scan flip-flop's
+clock-to-output and setup.
+
+10.1 Scan shift
+---------------
+
+In scan_shift mode both clocks run at 10 ns. A chain that passes from registers of one clock to
+registers of the other contains a lock-up latch (DLLx1, transparent while its clock is low) at
+every such change, and each chain is ordered so that it changes clock at most once. With the
+lock-up latch a chain tolerates up to half a shift period (5 ns) of skew between core_clock and
+ring_clock at the ports in either direction. The scan shift simulation runs with the two clocks
+1 ns apart in each direction.
+
+11 Floorplan
+============
+
+The outline is a rectangle of about 3:2, drawn below with south at the bottom. It is fixed at RTL
+freeze from the measured tile area and the 58% starting utilization in the tile.
+
+::
+
+    +------+-------------------------------------------------------------+
+    | ring | [T7|S7]  [T6|S6]  [T5|S5]  [T4|S4]                           |
+    | clk  |                                                   | T3 <-> T4 |
+    | SB1  |---------------- channel, 10 um or less -----------+-----------|
+    | SB0  | [S0|T0]  [S1|T1]  [S2|T2]  [S3|T3]                           |
+    | feed |                                                             |
+    +------+--------- south band: interface registers, pins --------------+
+
+Tile row 0 holds tiles 0 to 3 from west to east in R0, and tile row 1 holds tiles 7 to 4 from
+west to east, mirrored (MY), so every forward link and every backward link joins neighbours. Each
+factor store stands beside its tile with its pins facing the tile across a gap of about 4 um, and
+the tile's store pins sit at the heights of the SRAM's pins. The forward, backward and readout
+link pins sit on the tile's east and west edges above the SRAM, so that the links run straight
+over the free part of each slot. Tile 7's forward output and backward input both face the west
+column, where the three fold registers are placed.
+
+The west column holds the two snapshot buffers (stacked, pins facing east), the feeder, the
+sequencer, the readout control, the ring and the clock and reset entry. Both 128-bit interfaces
+sit on the south edge in the uplink combiner's order: snapshot_data[0], readout_data[0],
+snapshot_data[1], readout_data[1], and so on to bit 127, followed by the control pins, with the
+least significant bit at the west end. The ring, the clocks, the resets and the test pins enter
+on the west edge. Plain channels between tiles are at most 10 um. Tiles route on M1 to M6, the top
+on M1 to M7, and M8 and M9 carry power.
+
+Inside the tile, the boundary and rotation units are bit-sliced arrays. The placement script puts
+every pipeline register of both units on a computed site, with slice columns in bit order along x
+and pipeline stages along y, and each register stays within 1 um of its site after legalization
+and in the routed tile. Direction nets run along a stage row across every slice, so their buffers
+go in the same stage row.
+
+12 Power
+========
+
+Tiles use M1 to M6 for signals and power, with power pins on M6. The top carries power on M8 and
+M9 down to the tiles' M6 pins, the SRAMs' M4 pins and its own rails. The SoC's upper grid lands on
+the block's M9 straps at a 50 um pitch for each rail, each landing about 10 um long, and points
+along those landings are the power sources for the IR-drop analysis. Static IR drop is at most 2%
+per rail, shared as 0.3% inside the tile and 1.7% at the top, because the drops of the two levels
+add. Each SRAM counts 2.0 mW. At an estimated 10 mW a tile the array runs at about 1.4 W/mm2.
+
+13 Derived sizes and margins
+============================
+
+The main sizes and margins are listed in the table below. Figures marked as estimates rest on the
+plan's cell counts and are replaced by the measured values of the trial synthesis.
+
+=====================================  ==============  ========================================
+Quantity                               Value           Derivation
+=====================================  ==============  ========================================
+Update rate                            50.6 M/s        1 / (21 x 941 ps)
+Required rate                          49.2 M/s        64 groups x 28,000 symbols/s x 27.5
+Rotation unit occupancy                15 of 21        15 - t cycles for row t, t for row 15 - t
+Diagonal recursion                     19 cycles       read a+17, new value in the bank a+36
+Recursion margin                       2 cycles        limit 20, next read 21 cycles later
+Row latency L                          38 cycles       2 N + 6 with N = 16 (section 5)
+Backward alignment D_b                 9 cycles        (1 - 2L) mod 21
+Fold registers F                       3               ((8 - L) - (1 - 2L)) mod 21
+Snapshot crossing time                 681 cycles      row 15 start 645 + 36
+Steady diagonal, full scale, k = 10    16,388 LSB      46,341 / 64 x 22.63
+Factor headroom at that point          6.0 dB          32,767 / 16,388
+Exchange window                        29 cycles       section 6.3
+Worst exchange demand                  18 port cycles  two rows x (writeback 5 + prefetch 4)
+Group switch cost                      21 cycles       one empty frame (section 7.3)
+Readout wait for the last update       681 cycles      crossing time of the last snapshot
+=====================================  ==============  ========================================
+
+14 Verification plan
+====================
+
+The reference model (a bit-exact Python model of sections 2, 3 and 6.1) is checked against a
+double-precision covariance update, and generates the testbench's stimulus and expected readouts.
+The self-checking top-level testbench compares every readout word bit-exactly with the model. Its
+runs are listed in the table below.
+
+=================  ==================================================================
+Run                Content
+=================  ==================================================================
+workload           64 groups in turn, runs of 27 or 28 snapshots back to back, one
+                   readout every 14 runs, some requested in mid-run; throughput figures
+switch             group runs of one snapshot; worst switch cost at most 21 cycles
+quadrants          all four quadrants and full scale at k = 4 and k = 10
+k_change           k of one carrier rewritten while the other carrier streams
+readout            readouts in flight and resident, readout_ready held low at random,
+                   a record written back twice with bits falling
+core_reset         compute reset alone in mid-traffic at the minimum length, in each
+                   cycle of a beat and of a readout, with an access right after it
+ring_reset         ring reset alone during packets and crossing transfers
+both_resets        both resets together at the minimum length, then traffic
+gated_reset        compute reset while the tiles are gated, then traffic
+=================  ==================================================================
+
+Assertions in the tile hold the diagonal recursion to 20 cycles, allow no two rows to issue into
+one rotation unit in the same cycle, and require that a row's group is loaded in a bank when the
+row starts. A short four-state simulation (Icarus Verilog) checks that no control output is
+unknown after reset. The scan shift simulation of section 10.1 and the flat timing across the
+hierarchy follow the first routed layout.
