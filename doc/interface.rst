@@ -136,16 +136,16 @@ scan_out                 out   2      scan chain outputs
 gate_enable              in    1      clock gating allowed
 forward_in_start         in    1      a row's frame starts on the forward input
 forward_in_header        in    25     frame header, valid with the start flag
-forward_in_data          in    40     element, imaginary part in 39 to 20, real in 19 to 0
+forward_in_data          in    44     element, imaginary part in 43 to 22, real in 21 to 0
 forward_out_start        out   1      as forward_in_start, to the next tile
 forward_out_header       out   25
-forward_out_data         out   40
+forward_out_data         out   44
 backward_in_start        in    1      as forward_in_start, from the next tile
 backward_in_header       in    25
-backward_in_data         in    40
+backward_in_data         in    44
 backward_out_start       out   1      to the previous tile
 backward_out_header      out   25
-backward_out_data        out   40
+backward_out_data        out   44
 readout_in_valid         in    1      readout word from the next tile
 readout_in_data          in    128
 readout_out_valid        out   1      readout word to the previous tile or the top

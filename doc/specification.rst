@@ -31,7 +31,7 @@ Quantity               Width    Unit
 =====================  =======  ============================================================
 Snapshot sample I, Q   16       1 snapshot LSB
 Factor entry           16       1 factor LSB = 64 snapshot LSB
-Internal word          20       1/4 factor LSB = 16 snapshot LSB
+Internal word          22       1/16 factor LSB = 4 snapshot LSB
 =====================  =======  ============================================================
 
 The factor LSB is set by the steady-state diagonal. For a constant element of magnitude |x| the
@@ -39,8 +39,11 @@ diagonal settles at |x| / sqrt(1 - f^2), which is 22.63 |x| at k = 10. A full-sc
 (I = Q = -32768, |x| = 46,341 snapshot LSB) then gives 16,388 factor LSB, half of the 16-bit range.
 A factor LSB of 32 snapshot LSB would reach 32,777 and saturate, so 64 is used.
 
-The internal word carries 2 guard bits below the factor LSB. Its range is +-131,072 factor LSB,
-which holds every intermediate value (section 3.5). Diagonal entries are real and never negative.
+The internal word carries 4 guard bits below the factor LSB. Its range is +-131,072 factor LSB,
+which holds every intermediate value (section 3.5). The guard bits matter because the truncating
+shifts add a bias of up to one internal LSB a micro-rotation, which the forgetting loop multiplies
+by about 2^k. With 2 guard bits the reference model showed a relative error of 0.087 in R^H R at
+k = 10, and 4 guard bits cut the bias fourfold. Diagonal entries are real and never negative.
 
 3 Row update
 ============
@@ -50,8 +53,8 @@ which holds every intermediate value (section 3.5). Diagonal entries are real an
 
 Each snapshot element x_j = I_j + jQ_j (j = 0 to 15) enters row 0 as the internal element
 
-    e_j.re = I_j >>> 4
-    e_j.im = (-Q_j) >>> 4
+    e_j.re = I_j >>> 2
+    e_j.im = (-Q_j) >>> 2
 
 where >>> is an arithmetic right shift (truncation toward minus infinity) and -Q_j is formed in
 17 bits, so Q_j = -32768 gives +32768 before the shift. The negation feeds the array with x^H, as
@@ -68,9 +71,9 @@ used in each CORDIC operation. The row computes the following, in this order.
    else q is 0. Every e_j (j > i) of the row is negated when q is 1.
 2. Phase vectoring of (X, Y) = (e_i.re, e_i.im), 16 micro-rotations, giving the phase
    directions d_0 to d_15 and the magnitude X_16 (times the CORDIC gain).
-3. Magnitude compensation: m = comp20(X_16).
+3. Magnitude compensation: m = comp22(X_16).
 4. Phase rotation of every e_j (j > i) with the directions d_s: (U, V) = (e_j.re, e_j.im),
-   giving (U_16, V_16), then u_j = comp20(U_16), v_j = comp20(V_16).
+   giving (U_16, V_16), then u_j = comp22(U_16), v_j = comp22(V_16).
 5. Forgetting scale of every entry of the row: a_ii = scale(r_ii, k), and
    a_ij.re = scale(r_ij.re, k), a_ij.im = scale(r_ij.im, k).
 6. Theta vectoring of (X, Y) = (a_ii, m), 16 micro-rotations, giving the theta directions
@@ -97,46 +100,65 @@ and with direction 0:
     X_s+1 = X_s - (Y_s >>> s)
     Y_s+1 = Y_s + (X_s >>> s)
 
-All values are 20-bit internal words. The shifts truncate, and no rounding is added. Section 3.5
-shows that no sum leaves the 20-bit range.
+All values are 22-bit internal words. The shifts truncate, and no rounding is added. Section 3.5
+shows that no sum leaves the 22-bit range.
 
 3.4 Forgetting scale and gain compensation
 ------------------------------------------
 
-Rounding is to nearest, ties to even (RNE). For an integer p and n >= 1, RNE(p / 2^n) is
+Rounding is to nearest, ties to even (RNE). For an integer p and n >= 0, RNE(p / 2^n) is
 q = floor(p / 2^n) plus 1 when the remainder p - q 2^n exceeds 2^(n-1), or equals 2^(n-1) and q is
 odd. sat(v, lo, hi) clamps v into [lo, hi].
 
 The forgetting scale maps a factor entry r (factor LSB) to an internal word:
 
-    scale(r, k) = sat(4 r - RNE(r / 2^(k-2)), -2^19, 2^19 - 1)
+    scale(r, k) = sat(16 r - RNE(r / 2^(k-4)), -2^21, 2^21 - 1)
 
-which equals RNE(4 r (1 - 2^-k)). The saturation is never active but is part of the definition.
+which equals RNE(16 r (1 - 2^-k)). RNE(p / 2^0) is p, so at k = 4 the scale is exactly 15 r.
+The saturation is never active but is part of the definition.
 
 The gain compensation multiplies by C / 2^16 with C = 39,797, which is 2^16 / K rounded, where
 K = 1.6467603 is the gain of 16 micro-rotations. C has the canonical signed-digit form
 2^15 + 2^13 - 2^10 - 2^7 - 2^4 + 2^2 + 2^0. Three forms are used:
 
-    comp20(v) = sat(RNE(v C / 2^16), -2^19, 2^19 - 1)       internal word
-    compE(v)  = sat(RNE(v C / 2^16), -2^17, 2^17 - 1)       element passed to the next row
-    comp16(v) = sat(RNE(v C / 2^18), -2^15, 2^15 - 1)       factor entry
+    comp22(v) = sat(RNE(v C / 2^16), -2^21, 2^21 - 1)       internal word
+    compE(v)  = sat(RNE(v C / 2^16), -2^19, 2^19 - 1)       element passed to the next row
+    comp16(v) = sat(RNE(v C / 2^20), -2^15, 2^15 - 1)       factor entry
 
 3.5 Ranges
 ----------
 
-Elements entering a row lie within [-2^17, 2^17 - 1] on each part: at the array input because of
-the shift, and further on because compE saturates. |e| is then at most 2^17.5, and every phase
-micro-rotation stays below 2^17.5 K = 2^18.2. The theta inputs are at most 2^17 (scaled entry)
-and 2^17.5 (compensated element), so the theta values stay below 2^17 sqrt(3) K = 2^18.5. Both
-bounds are below 2^19, so the 20-bit internal word does not overflow. The only saturations that
-can engage are comp16 on an entry above the factor range and compE on an element above 2^17.
+Elements entering a row lie within [-2^19, 2^19 - 1] on each part (the factor range), because
+compE saturates there. At the array input they lie within [-8192, 8192]. |e| is then at most
+2^19.5, and every phase micro-rotation stays below 2^19.5 K = 2^20.2. The theta inputs are at most
+2^19 (scaled entry) and 2^19.5 (compensated element), so the theta values stay below
+2^19 sqrt(3) K = 2^20.5. Both bounds are below 2^21, so the 22-bit internal word does not overflow.
+The only saturations that can engage are comp16 on an entry above the factor range and compE on
+an element above it.
 
 3.6 Accuracy
 ------------
 
-The reference model compares the bit-exact update with a double-precision update of
-R^H R = f^2 R^H R + x x^H over random snapshots. The bound that its test holds, and the measured
-figures, are given in section 13.
+The reference model compares the bit-exact update with the exactly forgotten covariance
+sum f^2 P + x x^H of the same integer snapshots, over 300 snapshots of a correlated source at
+6,000 snapshot LSB rms a part, in four groups updated in turn. The figure is the largest relative
+Frobenius error of R^H R over the run. Its test holds the bounds in the table below, which lie
+about 25% above the worst of 14 seeds.
+
+=====================================  ===========  ========
+Case                                   Worst seed   Bound
+=====================================  ===========  ========
+R^H R, k = 4                           0.0126       0.016
+R^H R, k = 10                          0.0224       0.028
+R^H R at 1,000 LSB rms, k = 4          0.086        0.11
+R^H R at 1,000 LSB rms, k = 10         0.127        0.16
+Steady diagonal, full scale, k = 10    16,141       within 3% of 16,388
+=====================================  ===========  ========
+
+Two limits follow from 16-bit entries and truncating shifts. A diagonal entry stops decaying once
+r 2^-k falls below half a factor LSB, so with no input it settles at about 760 factor LSB at
+k = 10 (12 at k = 4). At low input level and k = 10 the truncation bias still grows with the
+number of snapshots (0.40 after 2,000 snapshots at 1,000 LSB rms).
 
 4 Array and frame schedule
 ==========================
