@@ -50,14 +50,19 @@ increments FRAMING_ERRORS and is otherwise taken as if snapshot_last were correc
 A snapshot is accepted when its beat 3 is transferred. snapshot_ready is low during a reset, until
 the stores are cleared and the configuration is reloaded after a compute reset, and while the
 filling buffer cannot take the beat (it is full, or a snapshot of another group waits for the
-reading side). Snapshots of one group are applied in the order they are accepted.
+reading side). Two beats are held behind the port, so up to two beats of a waiting snapshot are
+transferred before snapshot_ready falls. Snapshots of one group are applied in the order they are
+accepted.
 
 3 Factor readout
 ================
 
-A request transfers readout_request_group. The request is accepted (readout_request_ready high)
-only when the block is ready, no readout is open, and the last snapshot accepted at the snapshot
-input is not of the requested group, or the request has waited 64 frames (1,344 cycles). The
+A request transfers readout_request_group, which must stay stable while readout_request_valid is
+high. readout_request_ready is decided one cycle ahead from the request, so a request is never
+accepted in its first valid cycle. The request is accepted only when the block is ready, no
+readout is open, and the last snapshot accepted at the snapshot input is not of the requested
+group, or the request has been valid for 1,344 cycles (64 frames). Ready is also low in a cycle in
+which beat 3 of a snapshot of the requested group could be transferred. The
 readout then returns the factor of that group after exactly the snapshots of it that were accepted
 before the request was accepted.
 
@@ -73,9 +78,11 @@ readout_valid then hold. The next request can be accepted in the cycle after wor
 -----------
 
 Bytes move on ring_data_in with ring_valid_in. A packet is four bytes in four consecutive valid
-cycles. A gap in ring_valid_in ends the packet, and an incomplete packet is passed on unchanged
-and not acted upon. Every byte leaves on ring_data_out with ring_valid_out one ring_clock after it
-arrived. The bytes are listed in the table below.
+cycles. Every byte leaves on ring_data_out with ring_valid_out one ring_clock after it arrived,
+handled as in a complete packet. A gap in ring_valid_in ends the packet, and a write takes effect
+only when byte 3 arrives, so an incomplete packet writes no register. The first byte after a ring
+reset may arrive at the third rising edge of ring_clock after ring_reset_n rises, because the ring
+logic leaves reset through a two-stage synchronizer. The bytes are listed in the table below.
 
 ====  ==========  =====================================================================
 Byte  Name        Content
@@ -88,8 +95,9 @@ Byte  Name        Content
 ====  ==========  =====================================================================
 
 A block that receives a hop count of 0 acts on the packet and sends it on with a hop count of
-127, the read data in byte 2 and its bits in byte 3. A hop count of 127 passes unchanged, and any
-other is sent on less one.
+127, the read data in byte 2 and its bits in byte 3. A write passes byte 2 unchanged. A bad
+address, or a write to a read-only register, sets response bits 1 and 0 and returns read data 0.
+A hop count of 127 passes unchanged, and any other is sent on less one.
 
 4.2 Registers
 -------------
@@ -104,7 +112,7 @@ Address  Name                 Access  Reset    Content
 0x00     ID                   RO      0x4B     block identifier
 0x01     K0                   RW      8        forgetting exponent, carrier 0 (groups 0 to 31)
 0x02     K1                   RW      8        forgetting exponent, carrier 1 (groups 32 to 63)
-0x03     CONTROL              RW      0x01     bit 0 clock gating enable
+0x03     CONTROL              RW      0x01     bit 0 clock gating enable, bits 7 to 1 read 0
 0x10     STATUS               RO      0x00     bit 0 ready, bit 1 readout open
 0x11     APPLIED_K            RO      0x88     applied k, K1 in bits 7 to 4, K0 in bits 3 to 0
 0x12     SNAPSHOTS_LOW        RO      0x00     accepted snapshots, bits 7 to 0 (wraps)

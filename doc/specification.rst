@@ -370,10 +370,13 @@ k is the value applied for the snapshot's carrier when frame n+1 is decided.
 7.3 Group switch rule
 ---------------------
 
-A frame of group h that follows a frame of group g != h is delayed by one empty frame when the
-frame before g was a frame of a third group, that is, when g had a run of one frame. A group
-switch therefore costs at most one snapshot interval (21 cycles), and runs of two or more
-snapshots switch at no cost.
+A frame of group h that follows a frame of group g != h is delayed by one empty frame unless the
+frame before g was also a frame of g, or of h. An empty frame before g counts as a run of one
+frame, so g, empty, h, e is issued as g, empty, h, empty, e. No row is then asked for an exchange
+in two frames in a row, and the bank that an exchange loads was last used at least three frames
+earlier. A group switch costs at most one snapshot interval (21 cycles), and runs of two or more
+snapshots switch at no cost. Empty frames carry group 0 and k = 0 with the next-frame fields of
+the decision.
 
 7.4 Readout
 -----------
