@@ -141,7 +141,8 @@ scan_enable              in    1      scan shift enable, clock gate test enable
 test_mode                in    1      test mode
 scan_in                  in    2      scan chain inputs
 scan_out                 out   2      scan chain outputs
-gate_enable              in    1      clock gating allowed
+gate_enable              in    1      clock gating of the units allowed
+tile_index               in    3      tile number t, tied at the top
 forward_in_start         in    1      a row's frame starts on the forward input
 forward_in_header        in    25     frame header, valid with the start flag
 forward_in_data          in    44     element, imaginary part in 43 to 22, real in 21 to 0
@@ -182,8 +183,10 @@ Bits     Field          Content
 24:19    flush_group    group to flush
 =======  =============  ========================================================
 
-A tile sends its four words on readout_out, one word a cycle in order, with readout_out_valid,
-after readout_fetch. Between fetches it passes readout_in to readout_out one cycle later. The top
+The forward row starts one cycle after forward_in_start and the backward row ten cycles after
+backward_in_start (the input register and the alignment delay). A tile sends its four words on
+readout_out in four consecutive cycles, in order, with readout_out_valid, starting at least six
+cycles after readout_fetch. tile_ready rises 259 cycles after the reset ends. Between fetches it passes readout_in to readout_out one cycle later. The top
 fetches one tile at a time, so the words of two tiles never meet on the link. readout_flushed falls
 when readout_fetch is received.
 

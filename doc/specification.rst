@@ -239,15 +239,17 @@ Stage                   Result at    Content
 Quadrant                a+1          e_i after the quadrant stage, flag q
 Phase 0 to 15           a+2 to a+17  (X, Y) after micro-rotation s
 Magnitude compensation  a+18         m
-Diagonal scale          a+18         a_ii (r_ii read from the bank in cycle a+17)
+Diagonal read           a+17         r_ii, read from the bank in cycle a+16
+Diagonal scale          a+18         a_ii
 Theta 0 to 15           a+19 to a+34 (X, Y) after micro-rotation s
 Diagonal compensation   a+35         r_ii'
 Bank write              a+36         r_ii' stands in the bank
 ======================  ===========  ================================================
 
-The diagonal recursion, from the read of r_ii in cycle a+17 to its new value standing in the bank
-in cycle a+36, is 19 cycles, within the limit of 20. The same row reads r_ii again 21 cycles
-later, in cycle a+38.
+The diagonal recursion, from the read of r_ii in cycle a+16 to its new value standing in the bank
+in cycle a+36, is 20 cycles, the limit. The entry is read a cycle ahead of its scale and registered,
+because the bank's read multiplexer and the scale do not fit in one cycle together. The same row
+reads r_ii again 21 cycles later, in cycle a+37, one cycle after the new value stands.
 
 5.2 Rotation unit
 -----------------
@@ -261,7 +263,8 @@ Stage                   Result at        Content
 Quadrant                a+m+1            e_j negated when q is 1
 Phase 0 to 15           a+m+2 to a+m+17  (U, V) after micro-rotation s
 Phase compensation      a+m+18           u_j, v_j
-Entry scale             a+m+18           a_ij (r_ij read from the bank in cycle a+m+17)
+Entry read              a+m+17           r_ij, read from the bank in cycle a+m+16
+Entry scale             a+m+18           a_ij
 Theta 0 to 15           a+m+19 to a+m+34 two rotators, (U, V) after micro-rotation s
 Output compensation     a+m+35           r_ij' and e_j'
 Bank write              a+m+36           r_ij' stands in the bank
@@ -433,7 +436,10 @@ Each tile gates the clock of its units and context banks when it has no frame, e
 work, and each bank is also gated by its own write enable. The link and readout input registers
 and the wake-up logic stay on the ungated clock, so an arriving frame header opens the gate in
 time. Every gate is an integrated clock gate behind a wrapper, with its test enable on
-scan_enable, and its enable is forced on during reset. The CONTROL register can turn gating off.
+scan_enable, and its enable is forced on during reset. Each 16-bit slot of a bank has its own
+gate, enabled by its write enable. Bit 0 of the CONTROL register can turn the gating of the units
+off. The bank gates stay under their write enables, since an ungated bank would need a hold
+multiplexer on every bit.
 
 9.3 Scan
 --------
@@ -531,8 +537,8 @@ Quantity                               Value           Derivation
 Update rate                            50.6 M/s        1 / (21 x 941 ps)
 Required rate                          49.2 M/s        64 groups x 28,000 symbols/s x 27.5
 Rotation unit occupancy                15 of 21        15 - t cycles for row t, t for row 15 - t
-Diagonal recursion                     19 cycles       read a+17, new value in the bank a+36
-Recursion margin                       2 cycles        limit 20, next read 21 cycles later
+Diagonal recursion                     20 cycles       read a+16, new value in the bank a+36
+Recursion margin                       1 cycle         next read 21 cycles after the last
 Row latency L                          38 cycles       2 N + 6 with N = 16 (section 5)
 Backward alignment D_b                 9 cycles        (1 - 2L) mod 21
 Fold registers F                       3               ((8 - L) - (1 - 2L)) mod 21

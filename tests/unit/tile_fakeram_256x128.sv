@@ -1,0 +1,34 @@
+// ----------------------------------------------------------------------------
+// tile_fakeram_256x128.sv : overwrite model of the factor store macro
+// ----------------------------------------------------------------------------
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] memory [256];
+
+  // Contents start as noise, so that only the clear makes them zero
+  initial begin
+    for (int i = 0; i < 256; i++) begin
+      memory[i] = {$urandom, $urandom, $urandom, $urandom};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
