@@ -95,8 +95,9 @@ Byte  Name        Content
 ====  ==========  =====================================================================
 
 A block that receives a hop count of 0 acts on the packet and sends it on with a hop count of
-127, the read data in byte 2 and its bits in byte 3. A write passes byte 2 unchanged. A bad
-address, or a write to a read-only register, sets response bits 1 and 0 and returns read data 0.
+127, the read data in byte 2 and its bits in byte 3. A write passes byte 2 unchanged, also when
+it is refused. A bad address, or a write to a read-only register, sets response bits 1 and 0, and
+a read of a bad address returns 0 in byte 2.
 A hop count of 127 passes unchanged, and any other is sent on less one.
 
 4.2 Registers

@@ -1,0 +1,169 @@
+# ----------------------------------------------------------------------------
+# kitale_ice.toml : sign-off configuration of the Kitale-ICE top level
+# ----------------------------------------------------------------------------
+
+include = "signoff/kitale_ice.limits.toml"
+design  = "designs/kitale_ice.json"
+patience = 3
+
+[files]
+synth = "build/kitale_ice/1_synth.v"
+odb   = "build/kitale_ice/6_final.odb"
+gds   = "build/kitale_ice/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kitale_ice/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/kitale_ice/scan_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "kitale_tile"
+lef  = "build/kitale_tile/kitale_tile.lef"
+gds  = "build/kitale_tile/6_final.gds"
+lib  = { slow = "build/kitale_tile/kitale_tile_slow.lib", typical = "build/kitale_tile/kitale_tile_typical.lib", fast = "build/kitale_tile/kitale_tile_fast.lib" }
+
+# The kit's model ORs each write into the old word, so the project's
+# overwrite model stands for the SRAM.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_reset_n", "ring_reset_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_reset_n", "ring_reset_n"]
+modes  = ["scan_shift"]
+reason = "test_mode takes both resets straight from the ports, past their synchronizers, while the tester holds the clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_crossing.config_request", "u_crossing.config_ack", "u_crossing.reload_pending",
+          "u_crossing.status_request", "u_crossing.status_ack"]
+reason = "request and acknowledge of the two four-phase handshakes between the ring and compute clocks, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_crossing.config_data", "u_crossing.status_data"]
+reason = "configuration and status words held from the request until the acknowledge returns, taken only when the synchronized request is seen"
+
+# ----------------------------------------------------------------------------
+# Supply
+# ----------------------------------------------------------------------------
+
+# The SoC's grid lands on the M9 straps, 50 um apart for each rail. Each
+# landing is about 10 um long and enters as five points along the strap.
+[power]
+sources.VDD = [
+    ["M9", 37.16, 20.0], ["M9", 37.16, 22.5], ["M9", 37.16, 25.0], ["M9", 37.16, 27.5], ["M9", 37.16, 30.0],
+    ["M9", 37.16, 70.0], ["M9", 37.16, 72.5], ["M9", 37.16, 75.0], ["M9", 37.16, 77.5], ["M9", 37.16, 80.0],
+    ["M9", 37.16, 120.0], ["M9", 37.16, 122.5], ["M9", 37.16, 125.0], ["M9", 37.16, 127.5], ["M9", 37.16, 130.0],
+    ["M9", 37.16, 170.0], ["M9", 37.16, 172.5], ["M9", 37.16, 175.0], ["M9", 37.16, 177.5], ["M9", 37.16, 180.0],
+    ["M9", 37.16, 220.0], ["M9", 37.16, 222.5], ["M9", 37.16, 225.0], ["M9", 37.16, 227.5], ["M9", 37.16, 230.0],
+    ["M9", 87.16, 20.0], ["M9", 87.16, 22.5], ["M9", 87.16, 25.0], ["M9", 87.16, 27.5], ["M9", 87.16, 30.0],
+    ["M9", 87.16, 70.0], ["M9", 87.16, 72.5], ["M9", 87.16, 75.0], ["M9", 87.16, 77.5], ["M9", 87.16, 80.0],
+    ["M9", 87.16, 120.0], ["M9", 87.16, 122.5], ["M9", 87.16, 125.0], ["M9", 87.16, 127.5], ["M9", 87.16, 130.0],
+    ["M9", 87.16, 170.0], ["M9", 87.16, 172.5], ["M9", 87.16, 175.0], ["M9", 87.16, 177.5], ["M9", 87.16, 180.0],
+    ["M9", 87.16, 220.0], ["M9", 87.16, 222.5], ["M9", 87.16, 225.0], ["M9", 87.16, 227.5], ["M9", 87.16, 230.0],
+    ["M9", 137.16, 20.0], ["M9", 137.16, 22.5], ["M9", 137.16, 25.0], ["M9", 137.16, 27.5], ["M9", 137.16, 30.0],
+    ["M9", 137.16, 70.0], ["M9", 137.16, 72.5], ["M9", 137.16, 75.0], ["M9", 137.16, 77.5], ["M9", 137.16, 80.0],
+    ["M9", 137.16, 120.0], ["M9", 137.16, 122.5], ["M9", 137.16, 125.0], ["M9", 137.16, 127.5], ["M9", 137.16, 130.0],
+    ["M9", 137.16, 170.0], ["M9", 137.16, 172.5], ["M9", 137.16, 175.0], ["M9", 137.16, 177.5], ["M9", 137.16, 180.0],
+    ["M9", 137.16, 220.0], ["M9", 137.16, 222.5], ["M9", 137.16, 225.0], ["M9", 137.16, 227.5], ["M9", 137.16, 230.0],
+    ["M9", 187.16, 20.0], ["M9", 187.16, 22.5], ["M9", 187.16, 25.0], ["M9", 187.16, 27.5], ["M9", 187.16, 30.0],
+    ["M9", 187.16, 70.0], ["M9", 187.16, 72.5], ["M9", 187.16, 75.0], ["M9", 187.16, 77.5], ["M9", 187.16, 80.0],
+    ["M9", 187.16, 120.0], ["M9", 187.16, 122.5], ["M9", 187.16, 125.0], ["M9", 187.16, 127.5], ["M9", 187.16, 130.0],
+    ["M9", 187.16, 170.0], ["M9", 187.16, 172.5], ["M9", 187.16, 175.0], ["M9", 187.16, 177.5], ["M9", 187.16, 180.0],
+    ["M9", 187.16, 220.0], ["M9", 187.16, 222.5], ["M9", 187.16, 225.0], ["M9", 187.16, 227.5], ["M9", 187.16, 230.0],
+    ["M9", 237.16, 20.0], ["M9", 237.16, 22.5], ["M9", 237.16, 25.0], ["M9", 237.16, 27.5], ["M9", 237.16, 30.0],
+    ["M9", 237.16, 70.0], ["M9", 237.16, 72.5], ["M9", 237.16, 75.0], ["M9", 237.16, 77.5], ["M9", 237.16, 80.0],
+    ["M9", 237.16, 120.0], ["M9", 237.16, 122.5], ["M9", 237.16, 125.0], ["M9", 237.16, 127.5], ["M9", 237.16, 130.0],
+    ["M9", 237.16, 170.0], ["M9", 237.16, 172.5], ["M9", 237.16, 175.0], ["M9", 237.16, 177.5], ["M9", 237.16, 180.0],
+    ["M9", 237.16, 220.0], ["M9", 237.16, 222.5], ["M9", 237.16, 225.0], ["M9", 237.16, 227.5], ["M9", 237.16, 230.0],
+    ["M9", 287.16, 20.0], ["M9", 287.16, 22.5], ["M9", 287.16, 25.0], ["M9", 287.16, 27.5], ["M9", 287.16, 30.0],
+    ["M9", 287.16, 70.0], ["M9", 287.16, 72.5], ["M9", 287.16, 75.0], ["M9", 287.16, 77.5], ["M9", 287.16, 80.0],
+    ["M9", 287.16, 120.0], ["M9", 287.16, 122.5], ["M9", 287.16, 125.0], ["M9", 287.16, 127.5], ["M9", 287.16, 130.0],
+    ["M9", 287.16, 170.0], ["M9", 287.16, 172.5], ["M9", 287.16, 175.0], ["M9", 287.16, 177.5], ["M9", 287.16, 180.0],
+    ["M9", 287.16, 220.0], ["M9", 287.16, 222.5], ["M9", 287.16, 225.0], ["M9", 287.16, 227.5], ["M9", 287.16, 230.0],
+    ["M9", 337.16, 20.0], ["M9", 337.16, 22.5], ["M9", 337.16, 25.0], ["M9", 337.16, 27.5], ["M9", 337.16, 30.0],
+    ["M9", 337.16, 70.0], ["M9", 337.16, 72.5], ["M9", 337.16, 75.0], ["M9", 337.16, 77.5], ["M9", 337.16, 80.0],
+    ["M9", 337.16, 120.0], ["M9", 337.16, 122.5], ["M9", 337.16, 125.0], ["M9", 337.16, 127.5], ["M9", 337.16, 130.0],
+    ["M9", 337.16, 170.0], ["M9", 337.16, 172.5], ["M9", 337.16, 175.0], ["M9", 337.16, 177.5], ["M9", 337.16, 180.0],
+    ["M9", 337.16, 220.0], ["M9", 337.16, 222.5], ["M9", 337.16, 225.0], ["M9", 337.16, 227.5], ["M9", 337.16, 230.0],
+    ["M9", 387.16, 20.0], ["M9", 387.16, 22.5], ["M9", 387.16, 25.0], ["M9", 387.16, 27.5], ["M9", 387.16, 30.0],
+    ["M9", 387.16, 70.0], ["M9", 387.16, 72.5], ["M9", 387.16, 75.0], ["M9", 387.16, 77.5], ["M9", 387.16, 80.0],
+    ["M9", 387.16, 120.0], ["M9", 387.16, 122.5], ["M9", 387.16, 125.0], ["M9", 387.16, 127.5], ["M9", 387.16, 130.0],
+    ["M9", 387.16, 170.0], ["M9", 387.16, 172.5], ["M9", 387.16, 175.0], ["M9", 387.16, 177.5], ["M9", 387.16, 180.0],
+    ["M9", 387.16, 220.0], ["M9", 387.16, 222.5], ["M9", 387.16, 225.0], ["M9", 387.16, 227.5], ["M9", 387.16, 230.0],
+]
+sources.VSS = [
+    ["M9", 12.16, 45.0], ["M9", 12.16, 47.5], ["M9", 12.16, 50.0], ["M9", 12.16, 52.5], ["M9", 12.16, 55.0],
+    ["M9", 12.16, 95.0], ["M9", 12.16, 97.5], ["M9", 12.16, 100.0], ["M9", 12.16, 102.5], ["M9", 12.16, 105.0],
+    ["M9", 12.16, 145.0], ["M9", 12.16, 147.5], ["M9", 12.16, 150.0], ["M9", 12.16, 152.5], ["M9", 12.16, 155.0],
+    ["M9", 12.16, 195.0], ["M9", 12.16, 197.5], ["M9", 12.16, 200.0], ["M9", 12.16, 202.5], ["M9", 12.16, 205.0],
+    ["M9", 12.16, 245.0], ["M9", 12.16, 247.5], ["M9", 12.16, 250.0], ["M9", 12.16, 252.5], ["M9", 12.16, 255.0],
+    ["M9", 62.16, 45.0], ["M9", 62.16, 47.5], ["M9", 62.16, 50.0], ["M9", 62.16, 52.5], ["M9", 62.16, 55.0],
+    ["M9", 62.16, 95.0], ["M9", 62.16, 97.5], ["M9", 62.16, 100.0], ["M9", 62.16, 102.5], ["M9", 62.16, 105.0],
+    ["M9", 62.16, 145.0], ["M9", 62.16, 147.5], ["M9", 62.16, 150.0], ["M9", 62.16, 152.5], ["M9", 62.16, 155.0],
+    ["M9", 62.16, 195.0], ["M9", 62.16, 197.5], ["M9", 62.16, 200.0], ["M9", 62.16, 202.5], ["M9", 62.16, 205.0],
+    ["M9", 62.16, 245.0], ["M9", 62.16, 247.5], ["M9", 62.16, 250.0], ["M9", 62.16, 252.5], ["M9", 62.16, 255.0],
+    ["M9", 112.16, 45.0], ["M9", 112.16, 47.5], ["M9", 112.16, 50.0], ["M9", 112.16, 52.5], ["M9", 112.16, 55.0],
+    ["M9", 112.16, 95.0], ["M9", 112.16, 97.5], ["M9", 112.16, 100.0], ["M9", 112.16, 102.5], ["M9", 112.16, 105.0],
+    ["M9", 112.16, 145.0], ["M9", 112.16, 147.5], ["M9", 112.16, 150.0], ["M9", 112.16, 152.5], ["M9", 112.16, 155.0],
+    ["M9", 112.16, 195.0], ["M9", 112.16, 197.5], ["M9", 112.16, 200.0], ["M9", 112.16, 202.5], ["M9", 112.16, 205.0],
+    ["M9", 112.16, 245.0], ["M9", 112.16, 247.5], ["M9", 112.16, 250.0], ["M9", 112.16, 252.5], ["M9", 112.16, 255.0],
+    ["M9", 162.16, 45.0], ["M9", 162.16, 47.5], ["M9", 162.16, 50.0], ["M9", 162.16, 52.5], ["M9", 162.16, 55.0],
+    ["M9", 162.16, 95.0], ["M9", 162.16, 97.5], ["M9", 162.16, 100.0], ["M9", 162.16, 102.5], ["M9", 162.16, 105.0],
+    ["M9", 162.16, 145.0], ["M9", 162.16, 147.5], ["M9", 162.16, 150.0], ["M9", 162.16, 152.5], ["M9", 162.16, 155.0],
+    ["M9", 162.16, 195.0], ["M9", 162.16, 197.5], ["M9", 162.16, 200.0], ["M9", 162.16, 202.5], ["M9", 162.16, 205.0],
+    ["M9", 162.16, 245.0], ["M9", 162.16, 247.5], ["M9", 162.16, 250.0], ["M9", 162.16, 252.5], ["M9", 162.16, 255.0],
+    ["M9", 212.16, 45.0], ["M9", 212.16, 47.5], ["M9", 212.16, 50.0], ["M9", 212.16, 52.5], ["M9", 212.16, 55.0],
+    ["M9", 212.16, 95.0], ["M9", 212.16, 97.5], ["M9", 212.16, 100.0], ["M9", 212.16, 102.5], ["M9", 212.16, 105.0],
+    ["M9", 212.16, 145.0], ["M9", 212.16, 147.5], ["M9", 212.16, 150.0], ["M9", 212.16, 152.5], ["M9", 212.16, 155.0],
+    ["M9", 212.16, 195.0], ["M9", 212.16, 197.5], ["M9", 212.16, 200.0], ["M9", 212.16, 202.5], ["M9", 212.16, 205.0],
+    ["M9", 212.16, 245.0], ["M9", 212.16, 247.5], ["M9", 212.16, 250.0], ["M9", 212.16, 252.5], ["M9", 212.16, 255.0],
+    ["M9", 262.16, 45.0], ["M9", 262.16, 47.5], ["M9", 262.16, 50.0], ["M9", 262.16, 52.5], ["M9", 262.16, 55.0],
+    ["M9", 262.16, 95.0], ["M9", 262.16, 97.5], ["M9", 262.16, 100.0], ["M9", 262.16, 102.5], ["M9", 262.16, 105.0],
+    ["M9", 262.16, 145.0], ["M9", 262.16, 147.5], ["M9", 262.16, 150.0], ["M9", 262.16, 152.5], ["M9", 262.16, 155.0],
+    ["M9", 262.16, 195.0], ["M9", 262.16, 197.5], ["M9", 262.16, 200.0], ["M9", 262.16, 202.5], ["M9", 262.16, 205.0],
+    ["M9", 262.16, 245.0], ["M9", 262.16, 247.5], ["M9", 262.16, 250.0], ["M9", 262.16, 252.5], ["M9", 262.16, 255.0],
+    ["M9", 312.16, 45.0], ["M9", 312.16, 47.5], ["M9", 312.16, 50.0], ["M9", 312.16, 52.5], ["M9", 312.16, 55.0],
+    ["M9", 312.16, 95.0], ["M9", 312.16, 97.5], ["M9", 312.16, 100.0], ["M9", 312.16, 102.5], ["M9", 312.16, 105.0],
+    ["M9", 312.16, 145.0], ["M9", 312.16, 147.5], ["M9", 312.16, 150.0], ["M9", 312.16, 152.5], ["M9", 312.16, 155.0],
+    ["M9", 312.16, 195.0], ["M9", 312.16, 197.5], ["M9", 312.16, 200.0], ["M9", 312.16, 202.5], ["M9", 312.16, 205.0],
+    ["M9", 312.16, 245.0], ["M9", 312.16, 247.5], ["M9", 312.16, 250.0], ["M9", 312.16, 252.5], ["M9", 312.16, 255.0],
+    ["M9", 362.16, 45.0], ["M9", 362.16, 47.5], ["M9", 362.16, 50.0], ["M9", 362.16, 52.5], ["M9", 362.16, 55.0],
+    ["M9", 362.16, 95.0], ["M9", 362.16, 97.5], ["M9", 362.16, 100.0], ["M9", 362.16, 102.5], ["M9", 362.16, 105.0],
+    ["M9", 362.16, 145.0], ["M9", 362.16, 147.5], ["M9", 362.16, 150.0], ["M9", 362.16, 152.5], ["M9", 362.16, 155.0],
+    ["M9", 362.16, 195.0], ["M9", 362.16, 197.5], ["M9", 362.16, 200.0], ["M9", 362.16, 202.5], ["M9", 362.16, 205.0],
+    ["M9", 362.16, 245.0], ["M9", 362.16, 247.5], ["M9", 362.16, 250.0], ["M9", 362.16, 252.5], ["M9", 362.16, 255.0],
+]

@@ -1,0 +1,1126 @@
+// ----------------------------------------------------------------------------
+// kitale_ice_tb.sv : self-checking top-level testbench of kitale_ice
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module kitale_ice_tb;
+
+  // ==========================================================================
+  // Case file operations
+  // ==========================================================================
+  // Each entry of tests/cases/<test>_operations.hex is {operation[7:0],
+  // argument[7:0], data[127:0]}, and tests/cases/<test>_readouts.hex holds 32
+  // words for every readout request, in request order.
+  localparam logic [7:0] OP_END              = 8'h00;
+  localparam logic [7:0] OP_BEAT             = 8'h01;
+  localparam logic [7:0] OP_REQUEST          = 8'h02;
+  localparam logic [7:0] OP_WAIT_READOUTS    = 8'h03;
+  localparam logic [7:0] OP_RING_WRITE       = 8'h04;
+  localparam logic [7:0] OP_WAIT_APPLIED     = 8'h05;
+  localparam logic [7:0] OP_IDLE             = 8'h06;
+  localparam logic [7:0] OP_RING_WRITE_LATER = 8'h07;
+  localparam logic [7:0] OP_MEASURE          = 8'h08;
+  localparam logic [7:0] OP_STATUS_CHECK     = 8'h09;
+  localparam logic [7:0] OP_RING_EXERCISE    = 8'h0A;
+  localparam logic [7:0] OP_WAIT_ACCEPTED    = 8'h0B;
+  localparam logic [7:0] OP_READY_MODE       = 8'h0C;
+  localparam logic [7:0] OP_WATCHDOG         = 8'h0D;
+  localparam logic [7:0] OP_CORE_RESET       = 8'h10;
+  localparam logic [7:0] OP_BOTH_RESET       = 8'h11;
+  localparam logic [7:0] OP_RING_RESET_LOOP  = 8'h12;
+  localparam logic [7:0] OP_BACKGROUND_WAIT  = 8'h13;
+  localparam logic [7:0] OP_SCAN_SPELL       = 8'h14;
+
+  localparam int OPERATIONS_MAX = 32768;
+  localparam int WORDS_MAX      = 16384;
+  localparam int FRAME_CYCLES   = 21;
+  localparam int RESET_CYCLES   = 4;
+  localparam int REQUEST_WAIT   = 1344;
+  localparam int CLEAR_CYCLES   = 256;
+  localparam int ERRORS_MAX     = 8;
+  localparam int STALL_LIMIT    = 5000;
+
+  localparam real CORE_SAMPLE_LEAD = 0.05;
+  localparam real RING_PERIOD      = 10.0;
+  localparam real RING_PHASE       = 3.37;
+  localparam real RING_SAMPLE_LEAD = 0.1;
+
+  localparam logic [7:0] ADDRESS_ID             = 8'h00;
+  localparam logic [7:0] ADDRESS_K0             = 8'h01;
+  localparam logic [7:0] ADDRESS_K1             = 8'h02;
+  localparam logic [7:0] ADDRESS_CONTROL        = 8'h03;
+  localparam logic [7:0] ADDRESS_STATUS         = 8'h10;
+  localparam logic [7:0] ADDRESS_APPLIED_K      = 8'h11;
+  localparam logic [7:0] ADDRESS_SNAPSHOTS_LOW  = 8'h12;
+  localparam logic [7:0] ADDRESS_SNAPSHOTS_HIGH = 8'h13;
+  localparam logic [7:0] ADDRESS_READOUTS       = 8'h14;
+  localparam logic [7:0] ADDRESS_FRAMING_ERRORS = 8'h15;
+  localparam logic [7:0] BLOCK_ID               = 8'h4B;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic         core_clock            = 1'b0;
+  logic         core_reset_n          = 1'b1;
+  logic         ring_clock            = 1'b0;
+  logic         ring_reset_n          = 1'b1;
+  logic         snapshot_valid        = 1'b0;
+  wire          snapshot_ready;
+  logic [127:0] snapshot_data         = '0;
+  logic [5:0]   snapshot_group        = '0;
+  logic         snapshot_last         = 1'b0;
+  logic         readout_request_valid = 1'b0;
+  wire          readout_request_ready;
+  logic [5:0]   readout_request_group = '0;
+  wire          readout_valid;
+  logic         readout_ready         = 1'b0;
+  wire  [127:0] readout_data;
+  wire          readout_last;
+  logic [7:0]   ring_data_in          = '0;
+  logic         ring_valid_in         = 1'b0;
+  wire  [7:0]   ring_data_out;
+  wire          ring_valid_out;
+  logic         scan_enable           = 1'b0;
+  logic         test_mode             = 1'b0;
+  logic [15:0]  scan_in               = '0;
+  wire  [15:0]  scan_out;
+
+  kitale_ice dut (
+    .core_clock            (core_clock),
+    .core_reset_n          (core_reset_n),
+    .ring_clock            (ring_clock),
+    .ring_reset_n          (ring_reset_n),
+    .snapshot_valid        (snapshot_valid),
+    .snapshot_ready        (snapshot_ready),
+    .snapshot_data         (snapshot_data),
+    .snapshot_group        (snapshot_group),
+    .snapshot_last         (snapshot_last),
+    .readout_request_valid (readout_request_valid),
+    .readout_request_ready (readout_request_ready),
+    .readout_request_group (readout_request_group),
+    .readout_valid         (readout_valid),
+    .readout_ready         (readout_ready),
+    .readout_data          (readout_data),
+    .readout_last          (readout_last),
+    .ring_data_in          (ring_data_in),
+    .ring_valid_in         (ring_valid_in),
+    .ring_data_out         (ring_data_out),
+    .ring_valid_out        (ring_valid_out),
+    .scan_enable           (scan_enable),
+    .test_mode             (test_mode),
+    .scan_in               (scan_in),
+    .scan_out              (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+  string        test_name              = "workload";
+  real          core_period            = 0.941;
+  int           period_ps              = 941;
+  int           errors                 = 0;
+  longint       cycle                  = 0;
+  realtime      last_negedge_time      = -1.0;
+  longint       ring_samples           = 0;
+  longint       progress_cycle         = 0;
+  int           seed                   = 1;
+  bit           trace                  = 1'b0;
+  bit           monitors_on            = 1'b1;
+
+  logic [143:0] operations [OPERATIONS_MAX];
+  logic [127:0] expected_words [WORDS_MAX];
+
+  // snapshot input
+  int           beat_position          = 0;
+  logic [5:0]   beat_group             = '0;
+  int           accepted_total         = 0;
+  int           accepted_since_reset   = 0;
+  int           snapshots_driven       = 0;
+  int           snapshots_cut          = 0;
+  longint       accept_cycle [$];
+  logic [5:0]   accept_group [$];
+  bit           last_accepted_valid    = 1'b0;
+  logic [5:0]   last_accepted_group    = '0;
+  int           framing_since_reset    = 0;
+  int           beat_reset_position    = -1;
+  longint       core_release_cycle     = -1000;
+  bit           core_reset_busy        = 1'b0;
+
+  // readout
+  logic [5:0]   request_groups [$];
+  int           requests_pushed        = 0;
+  int           requests_accepted      = 0;
+  longint       request_raised_cycle   = 0;
+  bit           readout_open           = 1'b0;
+  int           readout_block          = 0;
+  int           readout_word           = 0;
+  int           readouts_completed     = 0;
+  int           readouts_since_reset   = 0;
+  int           readouts_cut           = 0;
+  bit           hold_pending           = 1'b0;
+  logic [127:0] held_data              = '0;
+  logic         held_last              = 1'b0;
+  int           ready_mode             = 0;
+  bit           ready_force_low        = 1'b0;
+
+  // measurement windows, as ordinals of accepted snapshots
+  int           rate_start             = -1;
+  int           rate_end               = -1;
+  int           switch_start [$];
+  int           switch_end [$];
+  int           switch_length [$];
+
+  // ring
+  bit           ring_busy              = 1'b0;
+  bit           background_busy        = 1'b0;
+  logic [7:0]   ring_k0                = 8'd8;
+  logic [7:0]   ring_k1                = 8'd8;
+  logic [7:0]   ring_control           = 8'h01;
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL: cycle %0d (%0t): %s", cycle, $realtime, message);
+    if (errors >= ERRORS_MAX) begin
+      $display("BENCH FAIL: %0d errors, run stopped", errors);
+      $finish;
+    end
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  // The bench drives every input at a falling edge and samples just ahead of
+  // the rising edge, so that handshakes are judged on settled values in RTL and
+  // in zero-delay netlists alike.
+  event core_sample;
+  event ring_sample;
+
+  task automatic run_core_clock();
+    int  high_ps;
+    int  low_ps;
+    high_ps = period_ps / 2;
+    low_ps  = period_ps - high_ps;
+    forever begin
+      #(real'(low_ps) / 1000.0 - CORE_SAMPLE_LEAD);
+      -> core_sample;
+      #(CORE_SAMPLE_LEAD);
+      core_clock = 1'b1;
+      cycle++;
+      #(real'(high_ps) / 1000.0);
+      last_negedge_time = $realtime;
+      core_clock = 1'b0;
+    end
+  endtask
+
+  task automatic run_ring_clock();
+    #(RING_PHASE);
+    forever begin
+      #(RING_PERIOD / 2.0 - RING_SAMPLE_LEAD);
+      -> ring_sample;
+      #(RING_SAMPLE_LEAD);
+      ring_clock = 1'b1;
+      ring_samples++;
+      #(RING_PERIOD / 2.0);
+      ring_clock = 1'b0;
+    end
+  endtask
+
+  task automatic align_core();
+    if (!(core_clock == 1'b0 && $realtime == last_negedge_time))
+      @(negedge core_clock);
+  endtask
+
+  // ==========================================================================
+  // Compute-side monitor
+  // ==========================================================================
+  function automatic string slot_difference(input logic [127:0] expected, input logic [127:0] seen);
+    for (int s = 0; s < 8; s++) begin
+      if (expected[16*s +: 16] != seen[16*s +: 16])
+        return $sformatf("first differing slot %0d: expected %04h, seen %04h", s, expected[16*s +: 16], seen[16*s +: 16]);
+    end
+    return "";
+  endfunction
+
+  task automatic check_request_acceptance();
+    logic [5:0] group;
+    if (!(readout_request_valid && readout_request_ready))
+      return;
+    if (requests_accepted >= requests_pushed) begin
+      fail("readout request accepted that the bench did not offer");
+      return;
+    end
+    group = request_groups[requests_accepted];
+    progress_cycle = cycle;
+    if (cycle == request_raised_cycle)
+      fail($sformatf("request for group %0d accepted in its first valid cycle", group));
+    if (readout_open)
+      fail($sformatf("request for group %0d accepted while readout %0d is open (word %0d)", group, readout_block, readout_word));
+    if (last_accepted_valid && last_accepted_group == group && cycle - request_raised_cycle < REQUEST_WAIT - 4)
+      fail($sformatf("request for group %0d accepted after %0d cycles while the last accepted snapshot is of that group",
+                     group, cycle - request_raised_cycle));
+    if (trace)
+      $display("trace: cycle %0d: request %0d for group %0d accepted", cycle, requests_accepted, group);
+    if (last_accepted_valid && last_accepted_group == group)
+      $display("note: cycle %0d: request for group %0d accepted after waiting %0d cycles", cycle, group, cycle - request_raised_cycle);
+    readout_open  = 1'b1;
+    readout_block = requests_accepted;
+    readout_word  = 0;
+    requests_accepted++;
+  endtask
+
+  task automatic check_snapshot_beat();
+    if (!(snapshot_valid && snapshot_ready))
+      return;
+    progress_cycle = cycle;
+    if (beat_position == 0)
+      beat_group = snapshot_group;
+    if (snapshot_last != (beat_position == 3))
+      framing_since_reset++;
+    if (beat_position == 3) begin
+      accepted_total++;
+      accepted_since_reset++;
+      accept_cycle.push_back(cycle);
+      accept_group.push_back(beat_group);
+      if (trace)
+        $display("trace: cycle %0d: snapshot of group %0d accepted", cycle, beat_group);
+      last_accepted_valid = 1'b1;
+      last_accepted_group = beat_group;
+      beat_position = 0;
+    end else begin
+      beat_position++;
+    end
+  endtask
+
+  task automatic check_readout_word();
+    logic [127:0] expected;
+    if (hold_pending && (readout_valid !== 1'b1 || readout_data !== held_data || readout_last !== held_last))
+      fail("readout_valid, readout_data or readout_last changed while readout_ready was low");
+    hold_pending = 1'b0;
+    if (readout_valid !== 1'b1)
+      return;
+    if (!readout_open) begin
+      fail("readout_valid without an open readout");
+      return;
+    end
+    if (!readout_ready) begin
+      hold_pending = 1'b1;
+      held_data    = readout_data;
+      held_last    = readout_last;
+      return;
+    end
+    progress_cycle = cycle;
+    expected = expected_words[32 * readout_block + readout_word];
+    if (readout_data !== expected)
+      fail($sformatf("readout %0d (group %0d) word %0d (tile %0d, word %0d): expected %032h, seen %032h, %s",
+                     readout_block, request_groups[readout_block], readout_word, readout_word / 4, readout_word % 4,
+                     expected, readout_data, slot_difference(expected, readout_data)));
+    if (readout_last !== (readout_word == 31))
+      fail($sformatf("readout %0d word %0d: readout_last is %b", readout_block, readout_word, readout_last));
+    readout_word++;
+    if (readout_word == 32) begin
+      readout_open         = 1'b0;
+      readouts_completed++;
+      readouts_since_reset++;
+    end
+  endtask
+
+  // A run with no transfer on any port for STALL_LIMIT cycles has hung. The
+  // longest quiet spell of a correct run is a readout request that waits 64
+  // frames and then its flush, or an idle spell of a case file.
+  always @(core_sample) begin
+    if (cycle - progress_cycle > STALL_LIMIT) begin
+      $display("BENCH FAIL: cycle %0d: no transfer on any port for %0d cycles", cycle, STALL_LIMIT);
+      $finish;
+    end
+  end
+
+  always @(core_sample) begin
+    if (core_reset_n !== 1'b1) begin
+      if (cycle > 2 && (snapshot_ready !== 1'b0 || readout_request_ready !== 1'b0 || readout_valid !== 1'b0))
+        fail($sformatf("during the compute reset: snapshot_ready %b, readout_request_ready %b, readout_valid %b",
+                       snapshot_ready, readout_request_ready, readout_valid));
+      hold_pending = 1'b0;
+    end else if (monitors_on) begin
+      if (cycle - core_release_cycle <= CLEAR_CYCLES && (snapshot_ready === 1'b1 || readout_request_ready === 1'b1))
+        fail($sformatf("ready %0d cycles after the compute reset, before the %0d-cycle store clear can be done",
+                       cycle - core_release_cycle, CLEAR_CYCLES));
+      check_request_acceptance();
+      check_snapshot_beat();
+      check_readout_word();
+    end
+  end
+
+  // ==========================================================================
+  // Readout request driver and readout_ready
+  // ==========================================================================
+  task automatic drive_requests();
+    int head;
+    forever begin
+      wait (requests_pushed != requests_accepted);
+      align_core();
+      head                  = requests_accepted;
+      readout_request_valid = 1'b1;
+      readout_request_group = request_groups[head];
+      request_raised_cycle  = cycle;
+      wait (requests_accepted != head);
+      @(negedge core_clock);
+      readout_request_valid = 1'b0;
+    end
+  endtask
+
+  always @(negedge core_clock) begin
+    if (ready_force_low)
+      readout_ready = 1'b0;
+    else begin
+      case (ready_mode)
+        1:       readout_ready = 1'b1;
+        2:       readout_ready = ($urandom_range(0, 99) < 20);
+        default: readout_ready = ($urandom_range(0, 99) < 75);
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Compute reset
+  // ==========================================================================
+  task automatic on_core_reset();
+    if (requests_pushed != requests_accepted)
+      fail("case file: a readout request is still waiting at a compute reset");
+    if (readout_open) begin
+      readouts_cut++;
+      $display("note: cycle %0d: readout %0d cut by the compute reset after %0d words", cycle, readout_block, readout_word);
+    end
+    readout_open         = 1'b0;
+    hold_pending         = 1'b0;
+    beat_position        = 0;
+    last_accepted_valid  = 1'b0;
+    accepted_since_reset = 0;
+    readouts_since_reset = 0;
+    framing_since_reset  = 0;
+  endtask
+
+  // Asserted at a falling edge, held for RESET_CYCLES rising edges and released
+  // at the next falling edge, which is the shortest reset that is allowed.
+  task automatic core_reset_now();
+    core_reset_busy = 1'b1;
+    core_reset_n    = 1'b0;
+    on_core_reset();
+    #0.01;
+    if (snapshot_ready !== 1'b0 || readout_request_ready !== 1'b0 || readout_valid !== 1'b0)
+      fail("ready or valid not forced low as the compute reset asserts");
+    repeat (RESET_CYCLES) @(posedge core_clock);
+    @(negedge core_clock);
+    core_reset_n       = 1'b1;
+    core_release_cycle = cycle;
+    core_reset_busy    = 1'b0;
+  endtask
+
+  task automatic core_reset_at_word(input int words, input bit hold);
+    int target;
+    target = requests_pushed - 1;
+    if (target < 0) begin
+      fail("case file: no readout to cut");
+      return;
+    end
+    wait (requests_accepted > target);
+    wait (!readout_open || readout_block != target || readout_word >= words);
+    if (!readout_open || readout_block != target)
+      fail($sformatf("readout %0d ended before word %0d, so the reset found no readout in flight", target, words));
+    if (hold) begin
+      ready_force_low = 1'b1;
+      @(negedge core_clock);
+      do @(core_sample); while (readout_valid !== 1'b1 && readout_open);
+    end
+    @(negedge core_clock);
+    core_reset_now();
+    ready_force_low = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Snapshot driver
+  // ==========================================================================
+  // Beats 1 to 3 carry an inverted group tag, which the block must ignore.
+  task automatic drive_snapshot(input int first);
+    logic [143:0] entry;
+    bit           cut;
+    int           b;
+    cut = 1'b0;
+    for (b = 0; b < 4; b++) begin
+      entry = operations[first + b];
+      if (entry[143:136] != OP_BEAT)
+        fail($sformatf("case file: snapshot at entry %0d has only %0d beats", first, b));
+      align_core();
+      snapshot_valid = 1'b1;
+      snapshot_data  = entry[127:0];
+      snapshot_group = (b == 0) ? entry[133:128] : ~entry[133:128];
+      snapshot_last  = (b == 3) ^ entry[134];
+      if (b == 0 && beat_reset_position >= 0) begin
+        fork
+          automatic int delay = beat_reset_position;
+          begin
+            repeat (delay) @(negedge core_clock);
+            core_reset_now();
+          end
+        join_none
+        beat_reset_position = -1;
+      end
+      forever begin
+        @(core_sample);
+        if (core_reset_n !== 1'b1) begin
+          cut = 1'b1;
+          break;
+        end
+        if (snapshot_ready)
+          break;
+      end
+      if (cut)
+        break;
+      @(negedge core_clock);
+    end
+    if (cut) begin
+      snapshots_cut++;
+      $display("note: cycle %0d: snapshot of group %0d cut by the compute reset after %0d beats", cycle,
+               operations[first][133:128], b);
+      wait (core_reset_n === 1'b1 && !core_reset_busy);
+    end else begin
+      snapshots_driven++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Configuration ring
+  // ==========================================================================
+  function automatic logic [7:0] clamp_k(input logic [7:0] value);
+    if (value < 8'd4)
+      return 8'd4;
+    if (value > 8'd10)
+      return 8'd10;
+    return value;
+  endfunction
+
+  function automatic bit address_exists(input logic [7:0] address);
+    return address <= ADDRESS_CONTROL || (address >= ADDRESS_STATUS && address <= ADDRESS_FRAMING_ERRORS);
+  endfunction
+
+  function automatic bit address_writable(input logic [7:0] address);
+    return address == ADDRESS_K0 || address == ADDRESS_K1 || address == ADDRESS_CONTROL;
+  endfunction
+
+  function automatic logic [7:0] header_out(input logic [7:0] header);
+    if (header[6:0] == 7'd0)
+      return {header[7], 7'd127};
+    if (header[6:0] == 7'd127)
+      return header;
+    return {header[7], header[6:0] - 7'd1};
+  endfunction
+
+  task automatic on_ring_reset();
+    ring_k0             = 8'd8;
+    ring_k1             = 8'd8;
+    ring_control        = 8'h01;
+  endtask
+
+  // Byte checker
+  // The output seen at one sample belongs to the input byte of the sample
+  // before. A packet is judged when the gap after it arrives.
+  logic [7:0] packet_in  [4];
+  logic [8:0] packet_out [4];
+  int         packet_length   = 0;
+  bit         previous_valid  = 1'b0;
+
+  task automatic judge_packet();
+    logic [7:0] header;
+    logic [7:0] address;
+    logic [7:0] expected [4];
+    bit         check_data;
+    bit         bad;
+    header  = packet_in[0];
+    address = packet_in[1];
+    progress_cycle = cycle;
+    if (trace)
+      $display("trace: ring packet of %0d bytes in %02h %02h %02h %02h out %03h %03h %03h %03h", packet_length,
+               packet_in[0], packet_in[1], packet_in[2], packet_in[3],
+               packet_out[0], packet_out[1], packet_out[2], packet_out[3]);
+    // every byte as in a complete packet
+    bad         = !address_exists(address) || (header[7] && !address_writable(address));
+    check_data  = 1'b1;
+    expected[0] = header_out(header);
+    expected[1] = address;
+    expected[2] = packet_in[2];
+    expected[3] = packet_in[3];
+    if (header[6:0] == 7'd0) begin
+      expected[3] = {packet_in[3][7:2], bad | packet_in[3][1], 1'b1};
+      // a write passes byte 2 unchanged, also when it is refused
+      if (!header[7] && bad)
+        expected[2] = 8'h00;
+      else if (!header[7]) begin
+        case (address)
+          ADDRESS_ID:      expected[2] = BLOCK_ID;
+          ADDRESS_K0:      expected[2] = ring_k0;
+          ADDRESS_K1:      expected[2] = ring_k1;
+          ADDRESS_CONTROL: expected[2] = ring_control;
+          default:         check_data  = 1'b0;
+        endcase
+      end
+    end
+    for (int i = 0; i < packet_length; i++) begin
+      if (!packet_out[i][8])
+        fail($sformatf("ring byte %0d of a packet did not leave one ring_clock after it arrived", i));
+      else if ((i != 2 || check_data) && packet_out[i][7:0] != expected[i])
+        fail($sformatf("ring %s packet %02h %02h %02h %02h (%0d bytes): byte %0d left as %02h, expected %02h",
+                       header[7] ? "write" : "read", packet_in[0], packet_in[1], packet_in[2], packet_in[3],
+                       packet_length, i, packet_out[i][7:0], expected[i]));
+    end
+
+    // a write acts when its byte 3 arrives
+    if (packet_length == 4 && header[6:0] == 7'd0 && header[7] && !bad) begin
+      case (address)
+        ADDRESS_K0:      ring_k0      = clamp_k(packet_in[2]);
+        ADDRESS_K1:      ring_k1      = clamp_k(packet_in[2]);
+        default:         ring_control = packet_in[2] & 8'h01;
+      endcase
+    end
+  endtask
+
+  always @(ring_sample) begin
+    if (ring_reset_n !== 1'b1 || !monitors_on) begin
+      packet_length  = 0;
+      previous_valid = 1'b0;
+    end else begin
+      if (previous_valid)
+        packet_out[packet_length - 1] = {ring_valid_out, ring_data_out};
+      else if (ring_valid_out === 1'b1)
+        fail("ring_valid_out without a ring byte one ring_clock before");
+      if (ring_valid_in) begin
+        if (packet_length < 4) begin
+          packet_in[packet_length] = ring_data_in;
+          packet_length++;
+        end
+      end else if (packet_length > 0) begin
+        judge_packet();
+        packet_length = 0;
+      end
+      previous_valid = ring_valid_in;
+    end
+  end
+
+  // Packet driver
+  task automatic ring_lock();
+    forever begin
+      if (!ring_busy) begin
+        ring_busy = 1'b1;
+        break;
+      end
+      @(negedge ring_clock);
+    end
+  endtask
+
+  // With close low the last byte stays on the input, so that the caller can
+  // cut the packet with a reset at the next falling edge.
+  task automatic ring_send(input logic [7:0] header, input logic [7:0] address, input logic [7:0] data,
+                           input int length, input bit close,
+                           output logic [7:0] data_out, output logic [7:0] response);
+    logic [7:0] bytes [4];
+    logic [8:0] seen  [4];
+    bytes[0] = header;
+    bytes[1] = address;
+    bytes[2] = data;
+    bytes[3] = 8'h00;
+    for (int i = 0; i < 4; i++)
+      seen[i] = '0;
+    for (int i = 0; i < length; i++) begin
+      @(negedge ring_clock);
+      ring_valid_in = 1'b1;
+      ring_data_in  = bytes[i];
+      @(ring_sample);
+      if (i > 0)
+        seen[i - 1] = {ring_valid_out, ring_data_out};
+    end
+    if (!close)
+      return;
+    @(negedge ring_clock);
+    ring_valid_in = 1'b0;
+    ring_data_in  = 8'h00;
+    @(ring_sample);
+    seen[length - 1] = {ring_valid_out, ring_data_out};
+    data_out = seen[2][7:0];
+    response = seen[3][7:0];
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [7:0] value);
+    logic [7:0] response;
+    ring_lock();
+    ring_send({1'b0, 7'd0}, address, 8'h00, 4, 1'b1, value, response);
+    ring_busy = 1'b0;
+    if (response != 8'h01)
+      fail($sformatf("ring read of %02h: response %02h", address, response));
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [7:0] value);
+    logic [7:0] data_out;
+    logic [7:0] response;
+    ring_lock();
+    ring_send({1'b1, 7'd0}, address, value, 4, 1'b1, data_out, response);
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic wait_applied(input logic [7:0] expected);
+    logic [7:0] value;
+    for (int poll = 0; poll < 80; poll++) begin
+      ring_read(ADDRESS_APPLIED_K, value);
+      if (value == expected)
+        return;
+    end
+    fail($sformatf("APPLIED_K did not show %02h (last read %02h)", expected, value));
+  endtask
+
+  // The ring logic leaves reset through a two-stage synchronizer, so the
+  // first byte after a ring reset is sent to arrive at the third rising edge
+  // of ring_clock. Called at a falling edge of ring_clock.
+  task automatic ring_release();
+    ring_reset_n = 1'b1;
+    @(negedge ring_clock);
+  endtask
+
+  // Ring reset at minimum length. The caller holds the ring and stands at a
+  // falling edge of ring_clock. A read of ID is the first access after it.
+  task automatic ring_reset_now();
+    logic [7:0] value;
+    logic [7:0] response;
+    ring_valid_in = 1'b0;
+    ring_reset_n  = 1'b0;
+    on_ring_reset();
+    repeat (RESET_CYCLES) @(posedge ring_clock);
+    @(negedge ring_clock);
+    ring_release();
+    ring_send({1'b0, 7'd0}, ADDRESS_ID, 8'h00, 4, 1'b1, value, response);
+  endtask
+
+  task automatic check_ring_registers_reset(input logic [7:0] applied);
+    logic [7:0] value;
+    ring_read(ADDRESS_ID, value);
+    ring_read(ADDRESS_K0, value);
+    ring_read(ADDRESS_K1, value);
+    ring_read(ADDRESS_CONTROL, value);
+    wait_applied(applied);
+  endtask
+
+  // After a ring reset the ring registers are written back to the applied
+  // values. Only one k may differ from its reset value, because each write
+  // sends both k and an intermediate pair would reach the compute side.
+  task automatic restore_ring_registers(input logic [7:0] applied);
+    if (applied[3:0] != 4'd8 && applied[7:4] != 4'd8)
+      fail("case file: both k differ from their reset values in a ring reset loop");
+    if (applied[3:0] != 4'd8)
+      ring_write(ADDRESS_K0, {4'd0, applied[3:0]});
+    if (applied[7:4] != 4'd8)
+      ring_write(ADDRESS_K1, {4'd0, applied[7:4]});
+  endtask
+
+  task automatic ring_reset_loop(input logic [7:0] applied, input int crossing_positions);
+    logic [7:0] data_out;
+    logic [7:0] response;
+    background_busy = 1'b1;
+
+    // during a packet, after 1 to 4 of its bytes
+    for (int position = 1; position <= 4; position++) begin
+      ring_lock();
+      ring_send({1'b1, 7'd0}, ADDRESS_CONTROL, ring_control, position, 1'b0, data_out, response);
+      @(negedge ring_clock);
+      ring_reset_now();
+      ring_busy = 1'b0;
+      check_ring_registers_reset(applied);
+      restore_ring_registers(applied);
+    end
+
+    // during the crossing that a complete write starts
+    for (int position = 0; position < crossing_positions; position++) begin
+      ring_lock();
+      ring_send({1'b1, 7'd0}, ADDRESS_CONTROL, ring_control, 4, 1'b1, data_out, response);
+      repeat (position + 1) @(negedge ring_clock);
+      ring_reset_now();
+      ring_busy = 1'b0;
+      check_ring_registers_reset(applied);
+      restore_ring_registers(applied);
+    end
+    background_busy = 1'b0;
+  endtask
+
+  // Packet rules and register access
+  task automatic ring_exercise(input logic [7:0] applied);
+    logic [7:0] value;
+    logic [7:0] response;
+    logic [7:0] k0;
+
+    ring_read(ADDRESS_ID, value);
+    if (value != BLOCK_ID)
+      fail($sformatf("ID reads %02h", value));
+
+    // bad address and a write to a read-only register
+    ring_lock();
+    ring_send({1'b0, 7'd0}, 8'h07, 8'h00, 4, 1'b1, value, response);
+    ring_send({1'b1, 7'd0}, ADDRESS_ID, 8'h12, 4, 1'b1, value, response);
+    ring_send({1'b1, 7'd0}, ADDRESS_APPLIED_K, 8'h12, 4, 1'b1, value, response);
+    ring_busy = 1'b0;
+    ring_read(ADDRESS_ID, value);
+
+    // packets for other blocks and an incomplete packet are not acted upon
+    k0 = ring_k0;
+    ring_lock();
+    ring_send({1'b1, 7'd3}, ADDRESS_K0, 8'h09, 4, 1'b1, value, response);
+    ring_send({1'b1, 7'd1}, ADDRESS_K0, 8'h09, 4, 1'b1, value, response);
+    ring_send({1'b1, 7'd127}, ADDRESS_K0, 8'h09, 4, 1'b1, value, response);
+    ring_send({1'b0, 7'd126}, ADDRESS_ID, 8'h5A, 4, 1'b1, value, response);
+    ring_send({1'b1, 7'd0}, ADDRESS_K0, 8'h09, 3, 1'b1, value, response);
+    ring_send({1'b1, 7'd0}, ADDRESS_K0, 8'h09, 2, 1'b1, value, response);
+    ring_send({1'b1, 7'd0}, ADDRESS_K0, 8'h09, 1, 1'b1, value, response);
+    ring_send({1'b0, 7'd0}, ADDRESS_ID, 8'h00, 3, 1'b1, value, response);
+    ring_busy = 1'b0;
+    ring_read(ADDRESS_K0, value);
+    if (value != k0)
+      fail($sformatf("K0 changed to %02h by a packet that must not write it", value));
+
+    // k is held to 4 to 10
+    ring_write(ADDRESS_K0, 8'h02);
+    ring_read(ADDRESS_K0, value);
+    ring_write(ADDRESS_K0, 8'hF3);
+    ring_read(ADDRESS_K0, value);
+    ring_write(ADDRESS_K0, 8'h0B);
+    ring_read(ADDRESS_K0, value);
+    ring_write(ADDRESS_K0, k0);
+    ring_write(ADDRESS_CONTROL, 8'hFE);
+    ring_read(ADDRESS_CONTROL, value);
+    ring_write(ADDRESS_CONTROL, 8'hFF);
+    ring_read(ADDRESS_CONTROL, value);
+    wait_applied(applied);
+  endtask
+
+  // Status registers, once the block is quiet
+  task automatic status_check();
+    logic [7:0] value;
+    logic [7:0] high;
+    wait (requests_accepted == requests_pushed && !readout_open);
+    repeat (60) @(posedge ring_clock);
+    ring_read(ADDRESS_SNAPSHOTS_LOW, value);
+    ring_read(ADDRESS_SNAPSHOTS_HIGH, high);
+    if ({high, value} != accepted_since_reset[15:0])
+      fail($sformatf("SNAPSHOTS reads %0d, %0d snapshots were accepted", {high, value}, accepted_since_reset));
+    ring_read(ADDRESS_READOUTS, value);
+    if (value != readouts_since_reset[7:0])
+      fail($sformatf("READOUTS reads %0d, %0d readouts completed", value, readouts_since_reset));
+    ring_read(ADDRESS_FRAMING_ERRORS, value);
+    if (value != ((framing_since_reset > 255) ? 255 : framing_since_reset))
+      fail($sformatf("FRAMING_ERRORS reads %0d, %0d framing errors were sent", value, framing_since_reset));
+    ring_read(ADDRESS_STATUS, value);
+    if (value[1:0] != 2'b01)
+      fail($sformatf("STATUS reads %02h when the block is ready with no readout open", value));
+  endtask
+
+  // ==========================================================================
+  // Both resets
+  // ==========================================================================
+  // The compute reset is released first and the ring reset `extra` ring_clock
+  // cycles later, at its next falling edge when `extra` is 0. The compute
+  // side must wait for the ring before it reloads the configuration.
+  task automatic both_resets(input int extra);
+    ring_lock();
+    align_core();
+    core_reset_busy = 1'b1;
+    core_reset_n    = 1'b0;
+    ring_reset_n    = 1'b0;
+    ring_valid_in   = 1'b0;
+    on_core_reset();
+    on_ring_reset();
+    repeat (RESET_CYCLES) @(posedge ring_clock);
+    @(negedge core_clock);
+    core_reset_n       = 1'b1;
+    core_release_cycle = cycle;
+    core_reset_busy    = 1'b0;
+    fork
+      automatic int wait_cycles = extra;
+      begin
+        repeat (wait_cycles) @(posedge ring_clock);
+        @(negedge ring_clock);
+        ring_release();
+        ring_busy = 1'b0;
+      end
+    join_none
+  endtask
+
+  // ==========================================================================
+  // Scan shift spell
+  // ==========================================================================
+  // Both resets come from the ports in scan_shift mode. The block is then in
+  // an unknown state, so both resets follow in the functional mode before the
+  // monitors resume.
+  task automatic scan_spell(input int cycles);
+    ring_lock();
+    align_core();
+    core_reset_busy = 1'b1;
+    monitors_on     = 1'b0;
+    core_reset_n    = 1'b0;
+    ring_reset_n    = 1'b0;
+    on_core_reset();
+    on_ring_reset();
+    scan_enable     = 1'b1;
+    test_mode       = 1'b1;
+    for (int n = 0; n < 2 * cycles; n++) begin
+      @(negedge core_clock);
+      scan_in = 16'($urandom);
+      if (n == cycles) begin
+        core_reset_n = 1'b1;
+        ring_reset_n = 1'b1;
+      end
+    end
+    core_reset_n = 1'b0;
+    ring_reset_n = 1'b0;
+    @(negedge core_clock);
+    scan_enable  = 1'b0;
+    test_mode    = 1'b0;
+    scan_in      = '0;
+    repeat (RESET_CYCLES) @(posedge ring_clock);
+    @(negedge core_clock);
+    on_core_reset();
+    monitors_on         = 1'b1;
+    core_reset_n        = 1'b1;
+    core_release_cycle  = cycle;
+    core_reset_busy     = 1'b0;
+    @(negedge ring_clock);
+    ring_release();
+    ring_busy           = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+  // Snapshots are accepted in bursts, because the feeder fills one buffer at
+  // the input rate while the array reads the other. The interval is therefore
+  // taken over a window from the first snapshot of one group run to the first
+  // snapshot of a later run: each of those is accepted only when the array has
+  // finished a batch, so the window spans whole frames, and the snapshots
+  // accepted inside it are exactly the runs that start inside it.
+  task automatic report_figures();
+    longint span;
+    real    interval;
+    real    rate;
+    longint worst;
+    longint cost;
+    if (rate_start >= 0) begin
+      if (rate_end <= rate_start || accept_cycle.size() <= rate_end) begin
+        fail("measurement window of the workload not reached");
+      end else begin
+        span     = accept_cycle[rate_end] - accept_cycle[rate_start];
+        interval = real'(span) / real'(rate_end - rate_start);
+        rate     = real'(rate_end - rate_start) * 1.0e6 / (real'(span) * real'(period_ps));
+        $display("FIGURE snapshot_interval_cycles %0.2f", interval);
+        $display("FIGURE snapshot_rate_msps %0.2f", rate);
+        $display("FIGURE steady_start_ns %0.1f", real'(accept_cycle[rate_start]) * real'(period_ps) / 1000.0);
+        $display("FIGURE steady_end_ns %0.1f", real'(accept_cycle[rate_end]) * real'(period_ps) / 1000.0);
+        $display("note: %0d snapshots accepted in %0d cycles of the steady-state window", rate_end - rate_start, span);
+      end
+    end
+    if (trace) begin
+      for (int n = 1; n < accept_cycle.size(); n++) begin
+        if (accept_group[n] != accept_group[n - 1])
+          $display("trace: snapshot %0d, first of a run of group %0d, accepted in cycle %0d", n, accept_group[n], accept_cycle[n]);
+      end
+    end
+    worst = -1;
+    for (int w = 0; w < switch_start.size(); w++) begin
+      if (accept_cycle.size() < switch_end[w]) begin
+        fail("switch measurement window not reached");
+        continue;
+      end
+      for (int n = switch_start[w]; n + 2 * switch_length[w] <= switch_end[w]; n += switch_length[w]) begin
+        cost = accept_cycle[n + switch_length[w]] - accept_cycle[n] - FRAME_CYCLES * switch_length[w];
+        if (switch_length[w] == 1 && cost > worst)
+          worst = cost;
+        if (switch_length[w] > 1 && cost > 0)
+          fail($sformatf("runs of %0d snapshots: a group switch cost %0d cycles", switch_length[w], cost));
+        if (cost > FRAME_CYCLES)
+          fail($sformatf("a group switch cost %0d cycles, more than one snapshot interval", cost));
+      end
+    end
+    if (worst >= 0)
+      $display("FIGURE switch_cost_cycles %0d", worst);
+  endtask
+
+  // ==========================================================================
+  // Operation sequencer
+  // ==========================================================================
+  task automatic finish_run(input logic [127:0] data);
+    wait (requests_accepted == requests_pushed && !readout_open);
+    repeat (4) @(negedge core_clock);
+    if (readouts_completed != data[15:0])
+      fail($sformatf("%0d readouts completed, %0d expected", readouts_completed, data[15:0]));
+    if (readouts_cut != data[31:16])
+      fail($sformatf("%0d readouts cut by a reset, %0d expected", readouts_cut, data[31:16]));
+    if (requests_accepted != readouts_completed + readouts_cut)
+      fail($sformatf("%0d requests accepted, %0d readouts seen", requests_accepted, readouts_completed + readouts_cut));
+    if (data[63:32] != 32'hFFFF_FFFF && snapshots_driven != data[63:32])
+      fail($sformatf("%0d snapshots driven to completion, %0d expected", snapshots_driven, data[63:32]));
+    report_figures();
+    $display("note: %0d snapshots accepted, %0d readouts compared, %0d cut, %0d cycles",
+             accepted_total, readouts_completed, readouts_cut, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  task automatic watchdog(input longint limit);
+    fork
+      begin
+        repeat (limit) @(posedge core_clock);
+        $display("BENCH FAIL: watchdog after %0d cycles", limit);
+        $finish;
+      end
+    join_none
+  endtask
+
+  task automatic run_operations();
+    logic [143:0] entry;
+    logic [7:0]   operation;
+    logic [7:0]   argument;
+    logic [127:0] data;
+    int           pc;
+    pc = 0;
+    forever begin
+      entry     = operations[pc];
+      operation = entry[143:136];
+      argument  = entry[135:128];
+      data      = entry[127:0];
+      case (operation)
+        OP_BEAT: begin
+          drive_snapshot(pc);
+          pc += 4;
+          if (core_reset_busy) begin
+            snapshot_valid = 1'b0;
+            wait (!core_reset_busy);
+          end
+          if (operations[pc][143:136] != OP_BEAT)
+            snapshot_valid = 1'b0;
+          continue;
+        end
+        OP_REQUEST: begin
+          request_groups.push_back(argument[5:0]);
+          requests_pushed++;
+        end
+        OP_WAIT_READOUTS:    wait (requests_accepted == requests_pushed && !readout_open);
+        OP_WAIT_ACCEPTED:    wait (requests_accepted == requests_pushed);
+        OP_RING_WRITE:       ring_write(argument, data[7:0]);
+        OP_RING_WRITE_LATER: begin
+          fork
+            automatic logic [7:0] address = argument;
+            automatic logic [7:0] value   = data[7:0];
+            ring_write(address, value);
+          join_none
+        end
+        OP_WAIT_APPLIED:     wait_applied(data[7:0]);
+        OP_IDLE: begin
+          repeat (data[31:0]) @(negedge core_clock);
+          progress_cycle = cycle;
+        end
+        OP_MEASURE: begin
+          case (argument)
+            8'd0: rate_start = snapshots_driven;
+            8'd1: rate_end   = snapshots_driven;
+            8'd2: begin
+              switch_start.push_back(snapshots_driven);
+              switch_length.push_back(data[7:0]);
+            end
+            default: switch_end.push_back(snapshots_driven);
+          endcase
+        end
+        OP_STATUS_CHECK:     status_check();
+        OP_RING_EXERCISE:    ring_exercise(data[7:0]);
+        OP_READY_MODE:       ready_mode = argument;
+        OP_WATCHDOG:         watchdog(data[63:0]);
+        OP_CORE_RESET: begin
+          case (argument)
+            8'd0: begin
+              align_core();
+              core_reset_now();
+            end
+            8'd1: begin
+              beat_reset_position = data[7:0];
+              core_reset_busy     = 1'b1;
+            end
+            default: core_reset_at_word(data[7:0], data[8]);
+          endcase
+        end
+        OP_BOTH_RESET:       both_resets(data[7:0]);
+        OP_RING_RESET_LOOP: begin
+          background_busy = 1'b1;
+          fork
+            automatic logic [7:0] applied   = data[7:0];
+            automatic int         positions = data[15:8];
+            ring_reset_loop(applied, positions);
+          join_none
+        end
+        OP_BACKGROUND_WAIT:  wait (!background_busy);
+        OP_SCAN_SPELL:       scan_spell(data[15:0]);
+        OP_END:              finish_run(data);
+        default: begin
+          fail($sformatf("case file: unknown operation %02h at entry %0d", operation, pc));
+          $finish;
+        end
+      endcase
+      pc++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin
+    string operations_file;
+    string readouts_file;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("period_ns=%f", core_period))
+      period_ps = $rtoi(core_period * 1000.0 + 0.5);
+    void'($urandom(seed));
+    for (int i = 0; i < OPERATIONS_MAX; i++)
+      operations[i] = '0;
+    for (int i = 0; i < WORDS_MAX; i++)
+      expected_words[i] = '0;
+    operations_file = {"tests/cases/", test_name, "_operations.hex"};
+    readouts_file   = {"tests/cases/", test_name, "_readouts.hex"};
+    $readmemh(operations_file, operations);
+    $readmemh(readouts_file, expected_words);
+    if (operations[0][143:136] != OP_WATCHDOG) begin
+      $display("BENCH FAIL: %s does not start with a watchdog entry", operations_file);
+      $finish;
+    end
+    $display("note: test %s, core_clock %0d ps, ring_clock %0.1f ns", test_name, period_ps, RING_PERIOD);
+
+    // Both resets fall at time zero, so that their asynchronous assertion acts
+    // before the first clock edge from any start state.
+    core_reset_n = 1'b0;
+    ring_reset_n = 1'b0;
+
+    fork
+      run_core_clock();
+      run_ring_clock();
+      drive_requests();
+    join_none
+
+    // both resets from the start, at least the minimum length in each domain
+    repeat (RESET_CYCLES + 1) @(posedge ring_clock);
+    @(negedge core_clock);
+    core_reset_n       = 1'b1;
+    core_release_cycle = cycle;
+    @(negedge ring_clock);
+    ring_release();
+    @(negedge core_clock);
+
+    run_operations();
+  end
+
+endmodule
