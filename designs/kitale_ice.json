@@ -73,7 +73,10 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/kitale_model.py",
-  "macros": [],
+  "macros": [
+    "kitale_tile",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/kitale_ice/config.mk",

@@ -73,10 +73,13 @@ module kitale_readout_control (
   // ==========================================================================
 
   // Both ready and valid are forced low combinationally by the port reset
+  // The raw reset only masks the ports. Internal transfer terms use the
+  // registers, because the synchronous reset clears every state that a
+  // transfer at the first edge of a reset would change.
   assign readout_request_ready = ready_q & port_reset_n;
-  assign request_transfer      = readout_request_valid & readout_request_ready;
+  assign request_transfer      = readout_request_valid & ready_q;
   assign readout_valid         = (fifo_count != 3'd0) & port_reset_n;
-  assign word_transfer         = readout_valid & readout_ready;
+  assign word_transfer         = (fifo_count != 3'd0) & readout_ready;
   assign last_transfer         = word_transfer & readout_last;
 
   assign open_next       = request_transfer | (readout_open & ~last_transfer);

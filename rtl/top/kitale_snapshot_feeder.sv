@@ -94,8 +94,10 @@ module kitale_snapshot_feeder (
 
   // Ready is forced low combinationally by the port reset, so no beat
   // completes at the first edge of a reset.
+  // The raw reset only masks the port; the synchronous reset clears what a
+  // transfer at the first edge of a reset would change.
   assign snapshot_ready = ready_q & port_reset_n;
-  assign transfer       = snapshot_valid & snapshot_ready;
+  assign transfer       = snapshot_valid & ready_q;
 
   assign next_beat         = transfer ? port_beat + 2'd1 : port_beat;
   assign next_group        = (transfer && port_beat == 2'd0) ? snapshot_group : port_group;

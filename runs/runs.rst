@@ -1,0 +1,16 @@
+=================
+Kitale-ICE runs
+=================
+
+Every run that decided something is listed in the table below, with its record. WNS and TNS are
+setup figures at the slow corner (SS, 0.63 V, 100 C) with an ideal clock before the clock tree.
+Hold is at the slow corner with an ideal clock. Area is the standard-cell area.
+
+====  ===========  ==========  ================  ==========  ==========  =========  ========  =====  ==========  ==================
+Run   Commit       Level       Stage reached     WNS (ps)    TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)  Record
+====  ===========  ==========  ================  ==========  ==========  =========  ========  =====  ==========  ==================
+M1    634e277      model       accuracy test     n/a         n/a         n/a        n/a       n/a    n/a         m1_guard_bits.rst
+T1    (RTL 22:47)  kitale_tile detailed placement -228.1     -19,310     n/a        n/a       n/a    7,571       t1_t2_tile_place.rst
+T2    788755a      kitale_tile detailed placement +6.0       0           +40.7      n/a       n/a    7,544       t1_t2_tile_place.rst
+B1    788755a      kitale_ice  bench, 9 runs     n/a         n/a         n/a        n/a       n/a    n/a         b1_bench.rst
+====  ===========  ==========  ================  ==========  ==========  =========  ========  =====  ==========  ==================
