@@ -6,6 +6,13 @@ include = "signoff/kitale_ice.limits.toml"
 design  = "designs/kitale_ice.json"
 patience = 3
 
+# The tile's hand-off views; CI points them at views of the placed tile
+[vars]
+tile_lef         = "build/kitale_tile/kitale_tile.lef"
+tile_slow_lib    = "build/kitale_tile/kitale_tile_slow.lib"
+tile_typical_lib = "build/kitale_tile/kitale_tile_typical.lib"
+tile_fast_lib    = "build/kitale_tile/kitale_tile_fast.lib"
+
 [files]
 synth = "build/kitale_ice/1_synth.v"
 odb   = "build/kitale_ice/6_final.odb"
@@ -29,9 +36,9 @@ sdc  = ["constraints/kitale_ice/scan_shift.sdc"]
 
 [[macro]]
 name = "kitale_tile"
-lef  = "build/kitale_tile/kitale_tile.lef"
+lef  = "$tile_lef"
 gds  = "build/kitale_tile/6_final.gds"
-lib  = { slow = "build/kitale_tile/kitale_tile_slow.lib", typical = "build/kitale_tile/kitale_tile_typical.lib", fast = "build/kitale_tile/kitale_tile_fast.lib" }
+lib  = { slow = "$tile_slow_lib", typical = "$tile_typical_lib", fast = "$tile_fast_lib" }
 
 # The kit's model ORs each write into the old word, so the project's
 # overwrite model stands for the SRAM.
@@ -80,50 +87,91 @@ reason = "configuration and status words held from the request until the acknowl
 # Supply
 # ----------------------------------------------------------------------------
 
-# The SoC's grid lands on the M9 straps, 50 um apart for each rail. Each
-# landing is about 10 um long and enters as five points along the strap.
+# Activity from the sustained workload's steady stretch. The SoC's grid
+# lands on the M9 straps, 50 um apart for each rail. Each landing is about
+# 10 um long and enters as five points along the strap.
 [power]
+workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"
 sources.VDD = [
     ["M9", 37.16, 20.0], ["M9", 37.16, 22.5], ["M9", 37.16, 25.0], ["M9", 37.16, 27.5], ["M9", 37.16, 30.0],
     ["M9", 37.16, 70.0], ["M9", 37.16, 72.5], ["M9", 37.16, 75.0], ["M9", 37.16, 77.5], ["M9", 37.16, 80.0],
     ["M9", 37.16, 120.0], ["M9", 37.16, 122.5], ["M9", 37.16, 125.0], ["M9", 37.16, 127.5], ["M9", 37.16, 130.0],
     ["M9", 37.16, 170.0], ["M9", 37.16, 172.5], ["M9", 37.16, 175.0], ["M9", 37.16, 177.5], ["M9", 37.16, 180.0],
     ["M9", 37.16, 220.0], ["M9", 37.16, 222.5], ["M9", 37.16, 225.0], ["M9", 37.16, 227.5], ["M9", 37.16, 230.0],
+    ["M9", 37.16, 270.0], ["M9", 37.16, 272.5], ["M9", 37.16, 275.0], ["M9", 37.16, 277.5], ["M9", 37.16, 280.0],
+    ["M9", 37.16, 320.0], ["M9", 37.16, 322.5], ["M9", 37.16, 325.0], ["M9", 37.16, 327.5], ["M9", 37.16, 330.0],
     ["M9", 87.16, 20.0], ["M9", 87.16, 22.5], ["M9", 87.16, 25.0], ["M9", 87.16, 27.5], ["M9", 87.16, 30.0],
     ["M9", 87.16, 70.0], ["M9", 87.16, 72.5], ["M9", 87.16, 75.0], ["M9", 87.16, 77.5], ["M9", 87.16, 80.0],
     ["M9", 87.16, 120.0], ["M9", 87.16, 122.5], ["M9", 87.16, 125.0], ["M9", 87.16, 127.5], ["M9", 87.16, 130.0],
     ["M9", 87.16, 170.0], ["M9", 87.16, 172.5], ["M9", 87.16, 175.0], ["M9", 87.16, 177.5], ["M9", 87.16, 180.0],
     ["M9", 87.16, 220.0], ["M9", 87.16, 222.5], ["M9", 87.16, 225.0], ["M9", 87.16, 227.5], ["M9", 87.16, 230.0],
+    ["M9", 87.16, 270.0], ["M9", 87.16, 272.5], ["M9", 87.16, 275.0], ["M9", 87.16, 277.5], ["M9", 87.16, 280.0],
+    ["M9", 87.16, 320.0], ["M9", 87.16, 322.5], ["M9", 87.16, 325.0], ["M9", 87.16, 327.5], ["M9", 87.16, 330.0],
     ["M9", 137.16, 20.0], ["M9", 137.16, 22.5], ["M9", 137.16, 25.0], ["M9", 137.16, 27.5], ["M9", 137.16, 30.0],
     ["M9", 137.16, 70.0], ["M9", 137.16, 72.5], ["M9", 137.16, 75.0], ["M9", 137.16, 77.5], ["M9", 137.16, 80.0],
     ["M9", 137.16, 120.0], ["M9", 137.16, 122.5], ["M9", 137.16, 125.0], ["M9", 137.16, 127.5], ["M9", 137.16, 130.0],
     ["M9", 137.16, 170.0], ["M9", 137.16, 172.5], ["M9", 137.16, 175.0], ["M9", 137.16, 177.5], ["M9", 137.16, 180.0],
     ["M9", 137.16, 220.0], ["M9", 137.16, 222.5], ["M9", 137.16, 225.0], ["M9", 137.16, 227.5], ["M9", 137.16, 230.0],
+    ["M9", 137.16, 270.0], ["M9", 137.16, 272.5], ["M9", 137.16, 275.0], ["M9", 137.16, 277.5], ["M9", 137.16, 280.0],
+    ["M9", 137.16, 320.0], ["M9", 137.16, 322.5], ["M9", 137.16, 325.0], ["M9", 137.16, 327.5], ["M9", 137.16, 330.0],
     ["M9", 187.16, 20.0], ["M9", 187.16, 22.5], ["M9", 187.16, 25.0], ["M9", 187.16, 27.5], ["M9", 187.16, 30.0],
     ["M9", 187.16, 70.0], ["M9", 187.16, 72.5], ["M9", 187.16, 75.0], ["M9", 187.16, 77.5], ["M9", 187.16, 80.0],
     ["M9", 187.16, 120.0], ["M9", 187.16, 122.5], ["M9", 187.16, 125.0], ["M9", 187.16, 127.5], ["M9", 187.16, 130.0],
     ["M9", 187.16, 170.0], ["M9", 187.16, 172.5], ["M9", 187.16, 175.0], ["M9", 187.16, 177.5], ["M9", 187.16, 180.0],
     ["M9", 187.16, 220.0], ["M9", 187.16, 222.5], ["M9", 187.16, 225.0], ["M9", 187.16, 227.5], ["M9", 187.16, 230.0],
+    ["M9", 187.16, 270.0], ["M9", 187.16, 272.5], ["M9", 187.16, 275.0], ["M9", 187.16, 277.5], ["M9", 187.16, 280.0],
+    ["M9", 187.16, 320.0], ["M9", 187.16, 322.5], ["M9", 187.16, 325.0], ["M9", 187.16, 327.5], ["M9", 187.16, 330.0],
     ["M9", 237.16, 20.0], ["M9", 237.16, 22.5], ["M9", 237.16, 25.0], ["M9", 237.16, 27.5], ["M9", 237.16, 30.0],
     ["M9", 237.16, 70.0], ["M9", 237.16, 72.5], ["M9", 237.16, 75.0], ["M9", 237.16, 77.5], ["M9", 237.16, 80.0],
     ["M9", 237.16, 120.0], ["M9", 237.16, 122.5], ["M9", 237.16, 125.0], ["M9", 237.16, 127.5], ["M9", 237.16, 130.0],
     ["M9", 237.16, 170.0], ["M9", 237.16, 172.5], ["M9", 237.16, 175.0], ["M9", 237.16, 177.5], ["M9", 237.16, 180.0],
     ["M9", 237.16, 220.0], ["M9", 237.16, 222.5], ["M9", 237.16, 225.0], ["M9", 237.16, 227.5], ["M9", 237.16, 230.0],
+    ["M9", 237.16, 270.0], ["M9", 237.16, 272.5], ["M9", 237.16, 275.0], ["M9", 237.16, 277.5], ["M9", 237.16, 280.0],
+    ["M9", 237.16, 320.0], ["M9", 237.16, 322.5], ["M9", 237.16, 325.0], ["M9", 237.16, 327.5], ["M9", 237.16, 330.0],
     ["M9", 287.16, 20.0], ["M9", 287.16, 22.5], ["M9", 287.16, 25.0], ["M9", 287.16, 27.5], ["M9", 287.16, 30.0],
     ["M9", 287.16, 70.0], ["M9", 287.16, 72.5], ["M9", 287.16, 75.0], ["M9", 287.16, 77.5], ["M9", 287.16, 80.0],
     ["M9", 287.16, 120.0], ["M9", 287.16, 122.5], ["M9", 287.16, 125.0], ["M9", 287.16, 127.5], ["M9", 287.16, 130.0],
     ["M9", 287.16, 170.0], ["M9", 287.16, 172.5], ["M9", 287.16, 175.0], ["M9", 287.16, 177.5], ["M9", 287.16, 180.0],
     ["M9", 287.16, 220.0], ["M9", 287.16, 222.5], ["M9", 287.16, 225.0], ["M9", 287.16, 227.5], ["M9", 287.16, 230.0],
+    ["M9", 287.16, 270.0], ["M9", 287.16, 272.5], ["M9", 287.16, 275.0], ["M9", 287.16, 277.5], ["M9", 287.16, 280.0],
+    ["M9", 287.16, 320.0], ["M9", 287.16, 322.5], ["M9", 287.16, 325.0], ["M9", 287.16, 327.5], ["M9", 287.16, 330.0],
     ["M9", 337.16, 20.0], ["M9", 337.16, 22.5], ["M9", 337.16, 25.0], ["M9", 337.16, 27.5], ["M9", 337.16, 30.0],
     ["M9", 337.16, 70.0], ["M9", 337.16, 72.5], ["M9", 337.16, 75.0], ["M9", 337.16, 77.5], ["M9", 337.16, 80.0],
     ["M9", 337.16, 120.0], ["M9", 337.16, 122.5], ["M9", 337.16, 125.0], ["M9", 337.16, 127.5], ["M9", 337.16, 130.0],
     ["M9", 337.16, 170.0], ["M9", 337.16, 172.5], ["M9", 337.16, 175.0], ["M9", 337.16, 177.5], ["M9", 337.16, 180.0],
     ["M9", 337.16, 220.0], ["M9", 337.16, 222.5], ["M9", 337.16, 225.0], ["M9", 337.16, 227.5], ["M9", 337.16, 230.0],
+    ["M9", 337.16, 270.0], ["M9", 337.16, 272.5], ["M9", 337.16, 275.0], ["M9", 337.16, 277.5], ["M9", 337.16, 280.0],
+    ["M9", 337.16, 320.0], ["M9", 337.16, 322.5], ["M9", 337.16, 325.0], ["M9", 337.16, 327.5], ["M9", 337.16, 330.0],
     ["M9", 387.16, 20.0], ["M9", 387.16, 22.5], ["M9", 387.16, 25.0], ["M9", 387.16, 27.5], ["M9", 387.16, 30.0],
     ["M9", 387.16, 70.0], ["M9", 387.16, 72.5], ["M9", 387.16, 75.0], ["M9", 387.16, 77.5], ["M9", 387.16, 80.0],
     ["M9", 387.16, 120.0], ["M9", 387.16, 122.5], ["M9", 387.16, 125.0], ["M9", 387.16, 127.5], ["M9", 387.16, 130.0],
     ["M9", 387.16, 170.0], ["M9", 387.16, 172.5], ["M9", 387.16, 175.0], ["M9", 387.16, 177.5], ["M9", 387.16, 180.0],
     ["M9", 387.16, 220.0], ["M9", 387.16, 222.5], ["M9", 387.16, 225.0], ["M9", 387.16, 227.5], ["M9", 387.16, 230.0],
+    ["M9", 387.16, 270.0], ["M9", 387.16, 272.5], ["M9", 387.16, 275.0], ["M9", 387.16, 277.5], ["M9", 387.16, 280.0],
+    ["M9", 387.16, 320.0], ["M9", 387.16, 322.5], ["M9", 387.16, 325.0], ["M9", 387.16, 327.5], ["M9", 387.16, 330.0],
+    ["M9", 437.16, 20.0], ["M9", 437.16, 22.5], ["M9", 437.16, 25.0], ["M9", 437.16, 27.5], ["M9", 437.16, 30.0],
+    ["M9", 437.16, 70.0], ["M9", 437.16, 72.5], ["M9", 437.16, 75.0], ["M9", 437.16, 77.5], ["M9", 437.16, 80.0],
+    ["M9", 437.16, 120.0], ["M9", 437.16, 122.5], ["M9", 437.16, 125.0], ["M9", 437.16, 127.5], ["M9", 437.16, 130.0],
+    ["M9", 437.16, 170.0], ["M9", 437.16, 172.5], ["M9", 437.16, 175.0], ["M9", 437.16, 177.5], ["M9", 437.16, 180.0],
+    ["M9", 437.16, 220.0], ["M9", 437.16, 222.5], ["M9", 437.16, 225.0], ["M9", 437.16, 227.5], ["M9", 437.16, 230.0],
+    ["M9", 437.16, 270.0], ["M9", 437.16, 272.5], ["M9", 437.16, 275.0], ["M9", 437.16, 277.5], ["M9", 437.16, 280.0],
+    ["M9", 437.16, 320.0], ["M9", 437.16, 322.5], ["M9", 437.16, 325.0], ["M9", 437.16, 327.5], ["M9", 437.16, 330.0],
+    ["M9", 487.16, 20.0], ["M9", 487.16, 22.5], ["M9", 487.16, 25.0], ["M9", 487.16, 27.5], ["M9", 487.16, 30.0],
+    ["M9", 487.16, 70.0], ["M9", 487.16, 72.5], ["M9", 487.16, 75.0], ["M9", 487.16, 77.5], ["M9", 487.16, 80.0],
+    ["M9", 487.16, 120.0], ["M9", 487.16, 122.5], ["M9", 487.16, 125.0], ["M9", 487.16, 127.5], ["M9", 487.16, 130.0],
+    ["M9", 487.16, 170.0], ["M9", 487.16, 172.5], ["M9", 487.16, 175.0], ["M9", 487.16, 177.5], ["M9", 487.16, 180.0],
+    ["M9", 487.16, 220.0], ["M9", 487.16, 222.5], ["M9", 487.16, 225.0], ["M9", 487.16, 227.5], ["M9", 487.16, 230.0],
+    ["M9", 487.16, 270.0], ["M9", 487.16, 272.5], ["M9", 487.16, 275.0], ["M9", 487.16, 277.5], ["M9", 487.16, 280.0],
+    ["M9", 487.16, 320.0], ["M9", 487.16, 322.5], ["M9", 487.16, 325.0], ["M9", 487.16, 327.5], ["M9", 487.16, 330.0],
+    ["M9", 537.16, 20.0], ["M9", 537.16, 22.5], ["M9", 537.16, 25.0], ["M9", 537.16, 27.5], ["M9", 537.16, 30.0],
+    ["M9", 537.16, 70.0], ["M9", 537.16, 72.5], ["M9", 537.16, 75.0], ["M9", 537.16, 77.5], ["M9", 537.16, 80.0],
+    ["M9", 537.16, 120.0], ["M9", 537.16, 122.5], ["M9", 537.16, 125.0], ["M9", 537.16, 127.5], ["M9", 537.16, 130.0],
+    ["M9", 537.16, 170.0], ["M9", 537.16, 172.5], ["M9", 537.16, 175.0], ["M9", 537.16, 177.5], ["M9", 537.16, 180.0],
+    ["M9", 537.16, 220.0], ["M9", 537.16, 222.5], ["M9", 537.16, 225.0], ["M9", 537.16, 227.5], ["M9", 537.16, 230.0],
+    ["M9", 537.16, 270.0], ["M9", 537.16, 272.5], ["M9", 537.16, 275.0], ["M9", 537.16, 277.5], ["M9", 537.16, 280.0],
+    ["M9", 537.16, 320.0], ["M9", 537.16, 322.5], ["M9", 537.16, 325.0], ["M9", 537.16, 327.5], ["M9", 537.16, 330.0],
 ]
 sources.VSS = [
     ["M9", 12.16, 45.0], ["M9", 12.16, 47.5], ["M9", 12.16, 50.0], ["M9", 12.16, 52.5], ["M9", 12.16, 55.0],
@@ -131,39 +179,76 @@ sources.VSS = [
     ["M9", 12.16, 145.0], ["M9", 12.16, 147.5], ["M9", 12.16, 150.0], ["M9", 12.16, 152.5], ["M9", 12.16, 155.0],
     ["M9", 12.16, 195.0], ["M9", 12.16, 197.5], ["M9", 12.16, 200.0], ["M9", 12.16, 202.5], ["M9", 12.16, 205.0],
     ["M9", 12.16, 245.0], ["M9", 12.16, 247.5], ["M9", 12.16, 250.0], ["M9", 12.16, 252.5], ["M9", 12.16, 255.0],
+    ["M9", 12.16, 295.0], ["M9", 12.16, 297.5], ["M9", 12.16, 300.0], ["M9", 12.16, 302.5], ["M9", 12.16, 305.0],
+    ["M9", 12.16, 345.0], ["M9", 12.16, 347.5], ["M9", 12.16, 350.0], ["M9", 12.16, 352.5], ["M9", 12.16, 355.0],
     ["M9", 62.16, 45.0], ["M9", 62.16, 47.5], ["M9", 62.16, 50.0], ["M9", 62.16, 52.5], ["M9", 62.16, 55.0],
     ["M9", 62.16, 95.0], ["M9", 62.16, 97.5], ["M9", 62.16, 100.0], ["M9", 62.16, 102.5], ["M9", 62.16, 105.0],
     ["M9", 62.16, 145.0], ["M9", 62.16, 147.5], ["M9", 62.16, 150.0], ["M9", 62.16, 152.5], ["M9", 62.16, 155.0],
     ["M9", 62.16, 195.0], ["M9", 62.16, 197.5], ["M9", 62.16, 200.0], ["M9", 62.16, 202.5], ["M9", 62.16, 205.0],
     ["M9", 62.16, 245.0], ["M9", 62.16, 247.5], ["M9", 62.16, 250.0], ["M9", 62.16, 252.5], ["M9", 62.16, 255.0],
+    ["M9", 62.16, 295.0], ["M9", 62.16, 297.5], ["M9", 62.16, 300.0], ["M9", 62.16, 302.5], ["M9", 62.16, 305.0],
+    ["M9", 62.16, 345.0], ["M9", 62.16, 347.5], ["M9", 62.16, 350.0], ["M9", 62.16, 352.5], ["M9", 62.16, 355.0],
     ["M9", 112.16, 45.0], ["M9", 112.16, 47.5], ["M9", 112.16, 50.0], ["M9", 112.16, 52.5], ["M9", 112.16, 55.0],
     ["M9", 112.16, 95.0], ["M9", 112.16, 97.5], ["M9", 112.16, 100.0], ["M9", 112.16, 102.5], ["M9", 112.16, 105.0],
     ["M9", 112.16, 145.0], ["M9", 112.16, 147.5], ["M9", 112.16, 150.0], ["M9", 112.16, 152.5], ["M9", 112.16, 155.0],
     ["M9", 112.16, 195.0], ["M9", 112.16, 197.5], ["M9", 112.16, 200.0], ["M9", 112.16, 202.5], ["M9", 112.16, 205.0],
     ["M9", 112.16, 245.0], ["M9", 112.16, 247.5], ["M9", 112.16, 250.0], ["M9", 112.16, 252.5], ["M9", 112.16, 255.0],
+    ["M9", 112.16, 295.0], ["M9", 112.16, 297.5], ["M9", 112.16, 300.0], ["M9", 112.16, 302.5], ["M9", 112.16, 305.0],
+    ["M9", 112.16, 345.0], ["M9", 112.16, 347.5], ["M9", 112.16, 350.0], ["M9", 112.16, 352.5], ["M9", 112.16, 355.0],
     ["M9", 162.16, 45.0], ["M9", 162.16, 47.5], ["M9", 162.16, 50.0], ["M9", 162.16, 52.5], ["M9", 162.16, 55.0],
     ["M9", 162.16, 95.0], ["M9", 162.16, 97.5], ["M9", 162.16, 100.0], ["M9", 162.16, 102.5], ["M9", 162.16, 105.0],
     ["M9", 162.16, 145.0], ["M9", 162.16, 147.5], ["M9", 162.16, 150.0], ["M9", 162.16, 152.5], ["M9", 162.16, 155.0],
     ["M9", 162.16, 195.0], ["M9", 162.16, 197.5], ["M9", 162.16, 200.0], ["M9", 162.16, 202.5], ["M9", 162.16, 205.0],
     ["M9", 162.16, 245.0], ["M9", 162.16, 247.5], ["M9", 162.16, 250.0], ["M9", 162.16, 252.5], ["M9", 162.16, 255.0],
+    ["M9", 162.16, 295.0], ["M9", 162.16, 297.5], ["M9", 162.16, 300.0], ["M9", 162.16, 302.5], ["M9", 162.16, 305.0],
+    ["M9", 162.16, 345.0], ["M9", 162.16, 347.5], ["M9", 162.16, 350.0], ["M9", 162.16, 352.5], ["M9", 162.16, 355.0],
     ["M9", 212.16, 45.0], ["M9", 212.16, 47.5], ["M9", 212.16, 50.0], ["M9", 212.16, 52.5], ["M9", 212.16, 55.0],
     ["M9", 212.16, 95.0], ["M9", 212.16, 97.5], ["M9", 212.16, 100.0], ["M9", 212.16, 102.5], ["M9", 212.16, 105.0],
     ["M9", 212.16, 145.0], ["M9", 212.16, 147.5], ["M9", 212.16, 150.0], ["M9", 212.16, 152.5], ["M9", 212.16, 155.0],
     ["M9", 212.16, 195.0], ["M9", 212.16, 197.5], ["M9", 212.16, 200.0], ["M9", 212.16, 202.5], ["M9", 212.16, 205.0],
     ["M9", 212.16, 245.0], ["M9", 212.16, 247.5], ["M9", 212.16, 250.0], ["M9", 212.16, 252.5], ["M9", 212.16, 255.0],
+    ["M9", 212.16, 295.0], ["M9", 212.16, 297.5], ["M9", 212.16, 300.0], ["M9", 212.16, 302.5], ["M9", 212.16, 305.0],
+    ["M9", 212.16, 345.0], ["M9", 212.16, 347.5], ["M9", 212.16, 350.0], ["M9", 212.16, 352.5], ["M9", 212.16, 355.0],
     ["M9", 262.16, 45.0], ["M9", 262.16, 47.5], ["M9", 262.16, 50.0], ["M9", 262.16, 52.5], ["M9", 262.16, 55.0],
     ["M9", 262.16, 95.0], ["M9", 262.16, 97.5], ["M9", 262.16, 100.0], ["M9", 262.16, 102.5], ["M9", 262.16, 105.0],
     ["M9", 262.16, 145.0], ["M9", 262.16, 147.5], ["M9", 262.16, 150.0], ["M9", 262.16, 152.5], ["M9", 262.16, 155.0],
     ["M9", 262.16, 195.0], ["M9", 262.16, 197.5], ["M9", 262.16, 200.0], ["M9", 262.16, 202.5], ["M9", 262.16, 205.0],
     ["M9", 262.16, 245.0], ["M9", 262.16, 247.5], ["M9", 262.16, 250.0], ["M9", 262.16, 252.5], ["M9", 262.16, 255.0],
+    ["M9", 262.16, 295.0], ["M9", 262.16, 297.5], ["M9", 262.16, 300.0], ["M9", 262.16, 302.5], ["M9", 262.16, 305.0],
+    ["M9", 262.16, 345.0], ["M9", 262.16, 347.5], ["M9", 262.16, 350.0], ["M9", 262.16, 352.5], ["M9", 262.16, 355.0],
     ["M9", 312.16, 45.0], ["M9", 312.16, 47.5], ["M9", 312.16, 50.0], ["M9", 312.16, 52.5], ["M9", 312.16, 55.0],
     ["M9", 312.16, 95.0], ["M9", 312.16, 97.5], ["M9", 312.16, 100.0], ["M9", 312.16, 102.5], ["M9", 312.16, 105.0],
     ["M9", 312.16, 145.0], ["M9", 312.16, 147.5], ["M9", 312.16, 150.0], ["M9", 312.16, 152.5], ["M9", 312.16, 155.0],
     ["M9", 312.16, 195.0], ["M9", 312.16, 197.5], ["M9", 312.16, 200.0], ["M9", 312.16, 202.5], ["M9", 312.16, 205.0],
     ["M9", 312.16, 245.0], ["M9", 312.16, 247.5], ["M9", 312.16, 250.0], ["M9", 312.16, 252.5], ["M9", 312.16, 255.0],
+    ["M9", 312.16, 295.0], ["M9", 312.16, 297.5], ["M9", 312.16, 300.0], ["M9", 312.16, 302.5], ["M9", 312.16, 305.0],
+    ["M9", 312.16, 345.0], ["M9", 312.16, 347.5], ["M9", 312.16, 350.0], ["M9", 312.16, 352.5], ["M9", 312.16, 355.0],
     ["M9", 362.16, 45.0], ["M9", 362.16, 47.5], ["M9", 362.16, 50.0], ["M9", 362.16, 52.5], ["M9", 362.16, 55.0],
     ["M9", 362.16, 95.0], ["M9", 362.16, 97.5], ["M9", 362.16, 100.0], ["M9", 362.16, 102.5], ["M9", 362.16, 105.0],
     ["M9", 362.16, 145.0], ["M9", 362.16, 147.5], ["M9", 362.16, 150.0], ["M9", 362.16, 152.5], ["M9", 362.16, 155.0],
     ["M9", 362.16, 195.0], ["M9", 362.16, 197.5], ["M9", 362.16, 200.0], ["M9", 362.16, 202.5], ["M9", 362.16, 205.0],
     ["M9", 362.16, 245.0], ["M9", 362.16, 247.5], ["M9", 362.16, 250.0], ["M9", 362.16, 252.5], ["M9", 362.16, 255.0],
+    ["M9", 362.16, 295.0], ["M9", 362.16, 297.5], ["M9", 362.16, 300.0], ["M9", 362.16, 302.5], ["M9", 362.16, 305.0],
+    ["M9", 362.16, 345.0], ["M9", 362.16, 347.5], ["M9", 362.16, 350.0], ["M9", 362.16, 352.5], ["M9", 362.16, 355.0],
+    ["M9", 412.16, 45.0], ["M9", 412.16, 47.5], ["M9", 412.16, 50.0], ["M9", 412.16, 52.5], ["M9", 412.16, 55.0],
+    ["M9", 412.16, 95.0], ["M9", 412.16, 97.5], ["M9", 412.16, 100.0], ["M9", 412.16, 102.5], ["M9", 412.16, 105.0],
+    ["M9", 412.16, 145.0], ["M9", 412.16, 147.5], ["M9", 412.16, 150.0], ["M9", 412.16, 152.5], ["M9", 412.16, 155.0],
+    ["M9", 412.16, 195.0], ["M9", 412.16, 197.5], ["M9", 412.16, 200.0], ["M9", 412.16, 202.5], ["M9", 412.16, 205.0],
+    ["M9", 412.16, 245.0], ["M9", 412.16, 247.5], ["M9", 412.16, 250.0], ["M9", 412.16, 252.5], ["M9", 412.16, 255.0],
+    ["M9", 412.16, 295.0], ["M9", 412.16, 297.5], ["M9", 412.16, 300.0], ["M9", 412.16, 302.5], ["M9", 412.16, 305.0],
+    ["M9", 412.16, 345.0], ["M9", 412.16, 347.5], ["M9", 412.16, 350.0], ["M9", 412.16, 352.5], ["M9", 412.16, 355.0],
+    ["M9", 462.16, 45.0], ["M9", 462.16, 47.5], ["M9", 462.16, 50.0], ["M9", 462.16, 52.5], ["M9", 462.16, 55.0],
+    ["M9", 462.16, 95.0], ["M9", 462.16, 97.5], ["M9", 462.16, 100.0], ["M9", 462.16, 102.5], ["M9", 462.16, 105.0],
+    ["M9", 462.16, 145.0], ["M9", 462.16, 147.5], ["M9", 462.16, 150.0], ["M9", 462.16, 152.5], ["M9", 462.16, 155.0],
+    ["M9", 462.16, 195.0], ["M9", 462.16, 197.5], ["M9", 462.16, 200.0], ["M9", 462.16, 202.5], ["M9", 462.16, 205.0],
+    ["M9", 462.16, 245.0], ["M9", 462.16, 247.5], ["M9", 462.16, 250.0], ["M9", 462.16, 252.5], ["M9", 462.16, 255.0],
+    ["M9", 462.16, 295.0], ["M9", 462.16, 297.5], ["M9", 462.16, 300.0], ["M9", 462.16, 302.5], ["M9", 462.16, 305.0],
+    ["M9", 462.16, 345.0], ["M9", 462.16, 347.5], ["M9", 462.16, 350.0], ["M9", 462.16, 352.5], ["M9", 462.16, 355.0],
+    ["M9", 512.16, 45.0], ["M9", 512.16, 47.5], ["M9", 512.16, 50.0], ["M9", 512.16, 52.5], ["M9", 512.16, 55.0],
+    ["M9", 512.16, 95.0], ["M9", 512.16, 97.5], ["M9", 512.16, 100.0], ["M9", 512.16, 102.5], ["M9", 512.16, 105.0],
+    ["M9", 512.16, 145.0], ["M9", 512.16, 147.5], ["M9", 512.16, 150.0], ["M9", 512.16, 152.5], ["M9", 512.16, 155.0],
+    ["M9", 512.16, 195.0], ["M9", 512.16, 197.5], ["M9", 512.16, 200.0], ["M9", 512.16, 202.5], ["M9", 512.16, 205.0],
+    ["M9", 512.16, 245.0], ["M9", 512.16, 247.5], ["M9", 512.16, 250.0], ["M9", 512.16, 252.5], ["M9", 512.16, 255.0],
+    ["M9", 512.16, 295.0], ["M9", 512.16, 297.5], ["M9", 512.16, 300.0], ["M9", 512.16, 302.5], ["M9", 512.16, 305.0],
+    ["M9", 512.16, 345.0], ["M9", 512.16, 347.5], ["M9", 512.16, 350.0], ["M9", 512.16, 352.5], ["M9", 512.16, 355.0],
 ]

@@ -21,7 +21,14 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 # Slow corner and the clock period for ABC
 export CORNER                 = WC
 export ABC_CLOCK_PERIOD_IN_PS = 941
-export ABC_AREA               = 0
+
+# Mapping for speed
+# The stock adder map chains half-adder cells into slow ripple carries at
+# the slow corner, so adders are left to ABC, whose "area" script maps for
+# delay. Yosys' generic ABC pass is skipped, since the Liberty pass redoes it.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 1
 
 # Flat netlist with register names kept
 export SYNTH_HIERARCHICAL = 0

@@ -6,7 +6,7 @@ source flow/kitale_ice/views.tcl
 
 read_db $top_build/3_1_global.odb
 read_slow_views
-read_sdc constraints/kitale_ice/func.sdc
+read_flow_constraints
 set_kit_parasitics
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
@@ -18,16 +18,27 @@ estimate_parasitics -placement
 # The compute reset forces snapshot_ready, readout_request_ready and
 # readout_valid low through a gate, and that path has only what the two
 # port budgets leave of the period. The placer pulls each gate toward the
-# register behind it, so the gate and the buffers between it and the port
-# are moved beside the pin and legalized there. A cell that also feeds
-# other logic stays where the placer put it.
+# logic that it also feeds, so the buffers between the gate and the port
+# are moved beside the pin, and a gate with other loads is cloned there for
+# the port alone.
 set block [ord::get_db_block]
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no output"
+}
+
 foreach port {snapshot_ready readout_request_ready readout_valid} {
     set bterm [$block findBTerm $port]
     set pin_x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
     set pin_y [expr {[[$bterm getBBox] yMin] + [ord::microns_to_dbu 3.0]}]
     set net   [$bterm getNet]
-    while {$net ne ""} {
+    set load  ""
+    while {1} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -37,19 +48,34 @@ foreach port {snapshot_ready readout_request_ready readout_valid} {
         if {$driver eq ""} {
             error "no driver found behind $port"
         }
-        if {[llength [$net getITerms]] > 2} {
-            break
-        }
-        $driver setLocation $pin_x $pin_y
         set inputs {}
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs [$iterm getNet]
+                lappend inputs $iterm
             }
         }
-        set net [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+            set clone [odb::dbInst_create $block [$driver getMaster] ${port}_gate]
+            foreach iterm $inputs {
+                [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+            set clone_net [odb::dbNet_create $block ${port}_gate_out]
+            [output_iterm $clone] connect $clone_net
+            $load disconnect
+            $load connect $clone_net
+            $clone setLocation $pin_x $pin_y
+            $clone setPlacementStatus PLACED
+            break
+        }
+        $driver setLocation $pin_x $pin_y
+        if {[llength $inputs] != 1} {
+            break
+        }
+        set load [lindex $inputs 0]
+        set net  [$load getNet]
     }
 }
+global_connect
 detailed_placement
 estimate_parasitics -placement
 
@@ -74,6 +100,8 @@ check_placement -verbose
 # Placed timing, slow corner
 # ----------------------------------------------------------------------------
 
+# Reported in the functional mode as signed off, test ports held at 0
+set_case_analysis 0 [get_ports {scan_enable test_mode}]
 estimate_parasitics -placement
 file mkdir $top_build/reports
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \

@@ -68,6 +68,7 @@ set y_grid         2.16
 set sram_grid      0.432
 set margin         2.16
 set west_width     43.2
+set aspect         1.5
 set south_band     17.28
 set east_corridor  6.48
 set store_gap      4.0
@@ -81,12 +82,16 @@ set slot_width  [expr {max($row0_slot, $row1_slot)}]
 set pitch_x     [snap_down [expr {$slot_width + $channel_limit}] $x_grid]
 set row_pitch   [snap_down [expr {$tile_height + $channel_limit}] $y_grid]
 
-set slots_x     [snap_up [expr {$margin + $west_width}] $x_grid]
 set row0_y      [snap_up [expr {$margin + $south_band}] $y_grid]
 set row1_y      [expr {$row0_y + $row_pitch}]
-
-set die_width   [snap_up [expr {$slots_x + 3 * $pitch_x + $slot_width + $east_corridor + $margin}] $x_grid]
 set die_height  [snap_up [expr {$row1_y + $tile_height + 2 * $margin}] $y_grid]
+
+# The west column takes whatever width the 3:2 outline leaves beside the
+# tile slots, and never less than its own minimum.
+set slots_width [expr {3 * $pitch_x + $slot_width + $east_corridor + $margin}]
+set west_width  [expr {max($west_width, $aspect * $die_height - $slots_width - $margin)}]
+set slots_x     [snap_up [expr {$margin + $west_width}] $x_grid]
+set die_width   [snap_up [expr {$slots_x + $slots_width}] $x_grid]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -6,7 +6,7 @@ source flow/kitale_ice/views.tcl
 
 read_db $top_build/2_2_power.odb
 read_slow_views
-read_sdc constraints/kitale_ice/func.sdc
+read_flow_constraints
 set_kit_parasitics
 set_dont_use $dont_use_cells
 

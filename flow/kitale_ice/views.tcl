@@ -58,6 +58,17 @@ proc read_slow_views {} {
     }
 }
 
+# The functional constraints hold scan_enable and test_mode constant, and
+# then the resizer neither buffers these ports nor repairs their slew, yet
+# they reach every tile and every reset. The flow frees both and times them
+# from the clock edge, since in shift their budget is the 10 ns period.
+proc read_flow_constraints {} {
+    read_sdc constraints/kitale_ice/func.sdc
+    set test_ports [get_ports {scan_enable test_mode}]
+    unset_case_analysis $test_ports
+    set_input_delay 0 -clock core_clock $test_ports
+}
+
 proc set_kit_parasitics {} {
     source $::platform/setRC.tcl
     # Top straps on M8 and M9 have no resistance in the platform.

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# tile.mk : kitale_tile synthesis, floorplan and placement
+# tile.mk : kitale_tile from synthesis to hand-off views
 # ----------------------------------------------------------------------------
 
 TILE_BUILD  = build/kitale_tile
@@ -11,6 +11,8 @@ TILE_TCL    = flow/common/platform.tcl flow/common/checks.tcl flow/kitale_tile/f
 export TILE_BUILD
 
 .PHONY: tile-synth tile-floorplan tile-power tile-slices tile-global tile-place tile-check tile-early tile-design tile-ci
+.PHONY: tile-scan tile-cts tile-route tile-finish tile-views tile-views-early tile-check-routed tile-clock-report
+.PHONY: tile-scan-shift tile-images tile-signoff tile-all
 
 tile-synth:     $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_1_floorplan.odb
@@ -18,6 +20,12 @@ tile-power:     $(TILE_BUILD)/2_2_power.odb
 tile-slices:    $(TILE_BUILD)/3_1_slices.odb
 tile-global:    $(TILE_BUILD)/3_2_global.odb
 tile-place:     $(TILE_BUILD)/3_3_place.odb
+tile-scan:      $(TILE_BUILD)/3_4_scan.odb
+tile-cts:       $(TILE_BUILD)/4_cts.odb
+tile-route:     $(TILE_BUILD)/5_2_route.odb
+tile-finish:    $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
+tile-views:     $(TILE_BUILD)/kitale_tile.lef
+tile-all:       tile-finish tile-views tile-images
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -63,6 +71,69 @@ $(TILE_BUILD)/3_3_place.odb: $(TILE_BUILD)/3_2_global.odb flow/kitale_tile/detai
 	$(call tile_stage,detail_place,3_3_place)
 
 # ----------------------------------------------------------------------------
+# Scan, clock tree and routing
+# ----------------------------------------------------------------------------
+
+$(TILE_BUILD)/3_4_scan.odb: $(TILE_BUILD)/3_3_place.odb flow/kitale_tile/scan.tcl flow/common/scan_stitch.tcl $(TILE_SDC) $(TILE_TCL)
+	$(call tile_stage,scan,3_4_scan)
+
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_4_scan.odb flow/kitale_tile/cts.tcl $(TILE_SDC) $(TILE_TCL)
+	$(call tile_stage,cts,4_cts)
+
+$(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb flow/kitale_tile/global_route.tcl $(TILE_SDC) $(TILE_TCL)
+	$(call tile_stage,global_route,5_1_grt)
+
+$(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/5_1_grt.odb flow/kitale_tile/detail_route.tcl
+	$(call tile_stage,detail_route,5_2_route)
+
+# ----------------------------------------------------------------------------
+# Final database, netlist and GDS
+# ----------------------------------------------------------------------------
+
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_2_route.odb flow/kitale_tile/finish.tcl $(TILE_SDC) $(TILE_TCL)
+	$(call tile_stage,finish,6_final)
+
+TILE_VT_TAGS = $(patsubst %VT,%,$(ASAP7_USE_VT))
+TILE_LEFS    = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+               $(foreach tag,$(TILE_VT_TAGS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+TILE_GDS_IN  = $(foreach tag,$(TILE_VT_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+# KLayout finds the LEFs of its technology file relative to the DEF, and
+# streams a GDS without vias, warning only, where they are not found.
+$(TILE_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TILE_LEFS) --reference-dir $(TILE_BUILD)
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/klayout.lyt
+	klayout -zz -rd design_name=kitale_tile -rd in_def=$(TILE_BUILD)/6_final.def \
+	  -rd in_files="$(TILE_GDS_IN)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -n 30 $(TILE_BUILD)/logs/6_gds.log; exit 1; }
+	! grep -i "warning\|error" $(TILE_BUILD)/logs/6_gds.log
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+
+# One openroad session a corner. The slow session also writes the abstract.
+define tile_views
+	@mkdir -p $(TILE_BUILD)/logs
+	for corner in slow typical fast; do \
+	  TILE_VIEW_CORNER=$$corner TILE_VIEW_DB=$(1) $(OPENROAD_RUN) flow/kitale_tile/views.tcl \
+	    > $(TILE_BUILD)/logs/views_$$corner.log 2>&1 \
+	    || { tail -n 30 $(TILE_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+endef
+
+$(TILE_BUILD)/kitale_tile.lef: $(TILE_BUILD)/6_final.odb flow/kitale_tile/views.tcl constraints/kitale_tile/func.sdc
+	$(call tile_views,$(TILE_BUILD)/6_final.odb)
+
+# Views from the tree before routing, for the top to start with
+tile-views-early: $(TILE_BUILD)/4_cts.odb
+	$(call tile_views,$(TILE_BUILD)/4_cts.odb)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -77,3 +148,36 @@ tile-early: $(TILE_BUILD)/3_3_place.odb
 	signoff run signoff/kitale_tile.toml --early $(TILE_BUILD)/3_3_place.odb
 
 tile-ci: tile-global tile-check tile-early
+
+# Slice sites after the tree and in the routed tile
+tile-check-routed: $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/6_final.odb
+	for database in $^; do \
+	  TILE_CHECK_DB=$$database $(OPENROAD_RUN) tests/floorplan/check_tile.tcl 2>&1 \
+	    | tee $(TILE_BUILD)/logs/check_$$(basename $$database .odb).log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+tile-clock-report: $(TILE_BUILD)/6_final.odb
+	@mkdir -p $(TILE_BUILD)/reports
+	rm -f $(TILE_BUILD)/reports/clock.txt
+	for corner in slow typical fast; do \
+	  TILE_CLOCK_CORNER=$$corner TILE_CLOCK_DB=$< $(OPENROAD_RUN) flow/kitale_tile/clock_report.tcl \
+	    > $(TILE_BUILD)/logs/clock_$$corner.log 2>&1; \
+	  status=$$?; grep "^clock" $(TILE_BUILD)/logs/clock_$$corner.log | tee -a $(TILE_BUILD)/reports/clock.txt; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# Layout pictures of the placed and the routed tile
+PYTHON_EXE ?= python3
+TILE_IMAGE  = $(PYTHON_EXE) flow/kitale_tile/layout_image.py
+
+tile-images: $(TILE_BUILD)/3_4_scan.odb $(TILE_BUILD)/6_final.gds
+	@mkdir -p runs/images
+	$(TILE_IMAGE) $(TILE_BUILD)/3_4_scan.def runs/images/kitale_tile_placed.png --lef $(filter %_1x_220121a.lef,$(TILE_LEFS))
+	$(TILE_IMAGE) $(TILE_BUILD)/6_final.gds runs/images/kitale_tile_routed.png
+
+tile-scan-shift: $(TILE_BUILD)/6_final.odb
+	tests/scan/run.sh $(TILE_BUILD)/6_final.v
+
+tile-signoff: tile-all
+	signoff run signoff/kitale_tile.toml -j 8 --out build/so/tile_full

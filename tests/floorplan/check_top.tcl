@@ -7,7 +7,11 @@ if {[info exists ::env(TOP_CHECK_DB)]} {
 } else {
     set database build/kitale_ice/3_2_place.odb
 }
-set config signoff/kitale_ice.toml
+if {[info exists ::env(TOP_CHECK_CONFIG)]} {
+    set config $::env(TOP_CHECK_CONFIG)
+} else {
+    set config signoff/kitale_ice.toml
+}
 
 if {![file exists $database]} {
     puts "FAIL database: $database is missing"

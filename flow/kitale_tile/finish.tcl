@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# finish.tcl : kitale_tile fill, final database, DEF and netlist
+# ----------------------------------------------------------------------------
+
+set flow_corners {slow fast}
+source flow/common/platform.tcl
+source flow/common/timing_summary.tcl
+set build   $::env(TILE_BUILD)
+set reports $build/reports
+
+read_db $build/5_2_route.odb
+apply_platform_settings
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Fill cells carry only the rails, so they go in after routing without
+# touching a wire. Decap cells are left out for the same reason.
+filler_placement [list FILLERxp5_ASAP7_75t_$primary_tag FILLER_ASAP7_75t_$primary_tag]
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+
+set physical_only {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    lappend physical_only [$master getName]
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical_only] $build/6_final.v
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+# The database is written first, since extraction drops the router's
+# patches. Sign-off extracts again on its own.
+set ::clock_tree_built 1
+source flow/kitale_tile/flow_sdc.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+
+timing_summary "extracted"
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/6_hold_fast.txt
+report_checks -path_delay min -corner slow -group_path_count 5 -digits 1 > $reports/6_hold_slow.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_electrical.txt
+report_design_area
