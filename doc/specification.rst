@@ -481,7 +481,12 @@ ring_clock at the ports in either direction. The scan shift simulation runs with
 ============
 
 The outline is a rectangle of about 3:2, drawn below with south at the bottom. It is fixed at RTL
-freeze from the measured tile area and the 58% starting utilization in the tile.
+freeze from the measured tile area and the 58% starting utilization in the tile. The first
+synthesis gave a tile of 56,281 cells and 7,429 um2 after the scan swap, so the tile measures
+82.5 x 164.2 um and the die 542.6 x 360.7 um, against the plan's estimate of 60 x 120 um and
+415 x 270 um. The tile holds 6,788 flip-flops and 160 adders of 22 bits in its CORDIC stages,
+more than the estimate assumed. The west column is widened to keep the die at 3:2, because the
+tile array alone is only 1.38:1.
 
 ::
 
