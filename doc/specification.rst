@@ -570,7 +570,8 @@ Run                Content
 workload           64 groups in turn, runs of 27 or 28 snapshots back to back, one
                    readout every 14 runs, some requested in mid-run; throughput figures
 switch             group runs of one snapshot; worst switch cost at most 21 cycles
-quadrants          all four quadrants and full scale at k = 4 and k = 10
+quadrants          all four quadrants and full scale at k = 4 and k = 10, and a group
+                   steered to the rare inputs of a compensation carry bit at k = 8
 k_change           k of one carrier rewritten while the other carrier streams
 readout            readouts in flight and resident, readout_ready held low at random,
                    a record written back twice with bits falling

@@ -10,7 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from kitale_model import Estimator, snapshot_beats  # noqa: E402
+from kitale_model import Estimator, array_input, snapshot_beats, trace_row  # noqa: E402
 
 
 # ----------------------------------------------------------------------------
@@ -275,6 +275,15 @@ def quadrant_samples(generator, quadrant, bits=14):
     return samples
 
 
+def loud_samples(generator):
+    # I at full scale in about half of the elements
+    samples = []
+    for _ in range(16):
+        i = generator.choice((-32768, 32767)) if generator.random() < 0.5 else generator.randint(-32768, 32767)
+        samples.append((i, generator.randint(-32768, 32767)))
+    return samples
+
+
 def small_samples(generator):
     return random_samples(generator, 5)
 
@@ -337,6 +346,35 @@ def switch(case, singles, pairs):
     case.request(3)
 
 
+# Inputs (theta X_16) of the diagonal compensation whose comp16 result
+# depends on the carry into bit 5 of its carry-save sum
+CARRY_INPUTS = (15743, 145850, 437550, 772619)
+
+
+def row_two_diagonal_input(factor, samples, k):
+    elements = array_input(samples)[:3]
+    for i in range(3):
+        trace = trace_row(factor[i][i:3], elements, k)
+        elements = trace["elements"]
+    return trace["theta_stages"][-1][0]
+
+
+def carry_run(case, group, seed, candidates, limit):
+    # Random snapshots of one group, each chosen from a few candidates, until
+    # one drives row 2's diagonal compensation with a carry input. A seed of
+    # its own keeps the search apart from the rest of the run.
+    generator = random.Random(seed)
+    k = case.applied[group >> 5]
+    for _ in range(limit):
+        factor = case.model.factors[group]
+        choices = [loud_samples(generator) for _ in range(candidates)]
+        hits = [s for s in choices if row_two_diagonal_input(factor, s, k) in CARRY_INPUTS]
+        case.snapshot(group, hits[0] if hits else choices[0])
+        if hits:
+            return
+    raise ValueError("%s: no carry input reached in %d snapshots" % (case.name, limit))
+
+
 def quadrants(case, long_run):
     generator = case.random
     case.set_k(4, 10)
@@ -359,6 +397,13 @@ def quadrants(case, long_run):
     case.request(33)
     case.request(2)
     case.snapshot(34, mixed_samples(generator))
+
+    # a carry input of the diagonal compensation at k = 8
+    case.wait_readouts()
+    case.set_k(8, 10)
+    carry_run(case, 12, 3, 50, 400)
+    case.request(12)
+    case.snapshot(44, mixed_samples(generator))
 
 
 def k_change(case, runs):

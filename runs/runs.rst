@@ -13,4 +13,5 @@ M1    634e277      model       accuracy test     n/a         n/a         n/a    
 T1    (RTL 22:47)  kitale_tile detailed placement -228.1     -19,310     n/a        n/a       n/a    7,571       t1_t2_tile_place.rst
 T2    788755a      kitale_tile detailed placement +6.0       0           +40.7      n/a       n/a    7,544       t1_t2_tile_place.rst
 B1    788755a      kitale_ice  bench, 9 runs     n/a         n/a         n/a        n/a       n/a    n/a         b1_bench.rst
+U1    9be1773+     both        mutants           n/a         n/a         n/a        n/a       n/a    n/a         u1_mutants.rst
 ====  ===========  ==========  ================  ==========  ==========  =========  ========  =====  ==========  ==================
