@@ -4,11 +4,12 @@
 
 set flow_corners {slow fast}
 source flow/common/platform.tcl
+source flow/common/checks.tcl
 source flow/common/timing_summary.tcl
 set build   $::env(TILE_BUILD)
 set reports $build/reports
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_repair.odb
 apply_platform_settings
 
 # ----------------------------------------------------------------------------

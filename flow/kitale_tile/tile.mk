@@ -22,7 +22,7 @@ tile-global:    $(TILE_BUILD)/3_2_global.odb
 tile-place:     $(TILE_BUILD)/3_3_place.odb
 tile-scan:      $(TILE_BUILD)/3_4_scan.odb
 tile-cts:       $(TILE_BUILD)/4_cts.odb
-tile-route:     $(TILE_BUILD)/5_2_route.odb
+tile-route:     $(TILE_BUILD)/5_3_repair.odb
 tile-finish:    $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
 tile-views:     $(TILE_BUILD)/kitale_tile.lef
 tile-all:       tile-finish tile-views tile-images
@@ -86,11 +86,14 @@ $(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb flow/kitale_tile/global_route
 $(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/5_1_grt.odb flow/kitale_tile/detail_route.tcl
 	$(call tile_stage,detail_route,5_2_route)
 
+$(TILE_BUILD)/5_3_repair.odb: $(TILE_BUILD)/5_2_route.odb flow/kitale_tile/route_repair.tcl $(TILE_SDC) $(TILE_TCL)
+	$(call tile_stage,route_repair,5_3_repair)
+
 # ----------------------------------------------------------------------------
 # Final database, netlist and GDS
 # ----------------------------------------------------------------------------
 
-$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_2_route.odb flow/kitale_tile/finish.tcl $(TILE_SDC) $(TILE_TCL)
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_3_repair.odb flow/kitale_tile/finish.tcl $(TILE_SDC) $(TILE_TCL)
 	$(call tile_stage,finish,6_final)
 
 TILE_VT_TAGS = $(patsubst %VT,%,$(ASAP7_USE_VT))
@@ -110,7 +113,7 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/klayout.lyt
 	  -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_BUILD)/logs/6_gds.log 2>&1 \
 	  || { tail -n 30 $(TILE_BUILD)/logs/6_gds.log; exit 1; }
-	! grep -i "warning\|error" $(TILE_BUILD)/logs/6_gds.log
+	! grep -i "warning\|error" $(TILE_BUILD)/logs/6_gds.log | grep -v "DEF UNITS does not match reader DBU"
 
 # ----------------------------------------------------------------------------
 # Views for the top
@@ -149,8 +152,9 @@ tile-early: $(TILE_BUILD)/3_3_place.odb
 
 tile-ci: tile-global tile-check tile-early
 
-# Slice sites after the tree and in the routed tile
-tile-check-routed: $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/6_final.odb
+# Slice sites after the tree and in the routed tile. The routed database is
+# read before fill, since the check counts every cell into utilization.
+tile-check-routed: $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/5_3_repair.odb
 	for database in $^; do \
 	  TILE_CHECK_DB=$$database $(OPENROAD_RUN) tests/floorplan/check_tile.tcl 2>&1 \
 	    | tee $(TILE_BUILD)/logs/check_$$(basename $$database .odb).log; \

@@ -533,5 +533,168 @@ if {[llength $unplaced] == $cells} {
 }
 puts [format "NOTE top cells: %d, cell area %.1f um2" $cells $cell_area]
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Each chain is traced from its scan input through buffers to the next
+# SI, tile scan input or lock-up latch, and must reach its own scan
+# output. It holds exactly one tile chain, its registers run core_clock
+# first and ring_clock last, a lock-up latch on core_clock stands at the
+# one change of clock, and a synchronizer's first stage is followed by its
+# second. Every scan flop lies on one chain.
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} {
+            return unknown
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return unknown
+}
+
+proc chain_next {net} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend found [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {$master eq "kitale_tile" && [string match scan_in* $pin]} {
+            lappend found [list tile $iterm]
+        } elseif {[string match DLL* $master] && $pin eq "D"} {
+            lappend found [list latch $inst]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            lappend found {*}[chain_next [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+if {!$scan_flops && !([info exists ::env(TOP_CHECK_SCAN)] && $::env(TOP_CHECK_SCAN))} {
+    puts "NOTE scan: no scan flops yet, chains not judged"
+} else {
+    set problems  {}
+    set seen      [dict create]
+    set tile_used [dict create]
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set bterm [$block findBTerm scan_in\[$chain\]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            lappend problems "scan_in\[$chain\] is missing or unconnected"
+            continue
+        }
+        set net      [$bterm getNet]
+        set clock    core_clock
+        set flops    0
+        set passed_tiles {}
+        set latches  0
+        set previous ""
+        set end      ""
+        for {set step 0} {$step < 20000} {incr step} {
+            set next [chain_next $net]
+            if {[llength $next] != 1} {
+                lappend problems "chain $chain splits or stops at [$net getName] ([llength $next] successors)"
+                break
+            }
+            lassign [lindex $next 0] kind item
+            if {$kind eq "port"} {
+                set end $item
+                break
+            }
+            if {$kind eq "tile"} {
+                set tile_name [[$item getInst] getName]
+                regexp {scan_in\[(\d)\]} [[$item getMTerm] getName] -> index
+                lappend passed_tiles "$tile_name chain $index"
+                dict incr tile_used "$tile_name chain $index"
+                set net [[[$item getInst] findITerm scan_out\[$index\]] getNet]
+                if {$net eq "NULL"} {
+                    lappend problems "chain $chain: $tile_name scan_out\[$index\] is unconnected"
+                    break
+                }
+                continue
+            }
+            if {$kind eq "latch"} {
+                incr latches
+                if {[clock_root [$item findITerm CLK]] ne "core_clock"} {
+                    lappend problems "chain $chain: lock-up latch [$item getName] is not on core_clock"
+                }
+                set latch_pending 1
+                set net [[$item findITerm Q] getNet]
+                continue
+            }
+            set name       [$item getName]
+            set flop_clock [clock_root [$item findITerm CLK]]
+            if {$flop_clock ne $clock} {
+                if {$clock eq "core_clock" && $flop_clock eq "ring_clock" && [info exists latch_pending]} {
+                    set clock ring_clock
+                } else {
+                    lappend problems "chain $chain: $name on $flop_clock follows $clock without a lock-up latch"
+                    set clock $flop_clock
+                }
+            } elseif {[info exists latch_pending]} {
+                lappend problems "chain $chain: lock-up latch before $name changes no clock"
+            }
+            unset -nocomplain latch_pending
+            if {[regexp {^(.*_sync)\.stage_1\$} $previous -> prefix] && ![string match "$prefix.*" $name]} {
+                lappend problems "chain $chain: synchronizer first stage $previous is followed by $name"
+            }
+            if {[dict exists $seen $name]} {
+                lappend problems "chain $chain: $name is also on chain [dict get $seen $name]"
+            }
+            dict set seen $name $chain
+            incr flops
+            set previous $name
+            set net [[$item findITerm QN] getNet]
+        }
+        if {$end ne "scan_out\[$chain\]"} {
+            lappend problems "chain $chain ends at '$end', not scan_out\[$chain\]"
+        }
+        if {[llength $passed_tiles] != 1} {
+            lappend problems "chain $chain passes [llength $passed_tiles] tile chains"
+        }
+        if {[regexp {_sync\.stage_1\$} $previous]} {
+            lappend problems "chain $chain ends on the synchronizer first stage $previous"
+        }
+        puts [format "NOTE scan chain %2d: %-17s %3d flops, %d lock-up latch, last %s" \
+            $chain [join $passed_tiles ,] $flops $latches $previous]
+    }
+    for {set tile 0} {$tile < 8} {incr tile} {
+        foreach index {0 1} {
+            if {![dict exists $tile_used "u_tile_$tile chain $index"]} {
+                lappend problems "u_tile_$tile chain $index is on no chain"
+            }
+        }
+    }
+    if {[dict size $seen] != $scan_flops} {
+        lappend problems "[dict size $seen] of $scan_flops scan flops are on a chain"
+    }
+    report scan_chains $problems
+}
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
