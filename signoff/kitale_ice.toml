@@ -56,6 +56,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches of chains 14 and 15, where each passes once from core_clock to ring_clock registers; transparent while core_clock is low"
+
 # ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------

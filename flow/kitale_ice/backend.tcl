@@ -43,7 +43,9 @@ proc read_corner_views {corners} {
 # scan_enable changes only between shift cycles, so its paths in the flow
 # are held to the 10 ns shift period less the port's 40% and not to one
 # compute period. The tile's own scan enable tree needs about 680 ps of
-# setup at its pin, which no compute cycle gives.
+# setup at its pin, which no compute cycle gives. It is constant in both
+# signed-off modes, and the flow times it from the ideal clock edge, so
+# its hold checks against the built tree are dropped rather than padded.
 #
 # test_mode is held at 0 again, as in both signed-off modes it is constant.
 # Freed, it opens a path from core_reset_n past the reset synchronizer to
@@ -52,5 +54,6 @@ proc read_corner_views {corners} {
 proc read_stage_constraints {} {
     read_flow_constraints
     set_max_delay 6000 -from [get_ports scan_enable]
+    set_false_path -hold -from [get_ports scan_enable]
     set_case_analysis 0 [get_ports test_mode]
 }

@@ -126,7 +126,7 @@ proc add_clock_buffer {name master input_net output_net x y} {
 
 # An SRAM clock pin is tapped from the latest tree net, within reach, whose
 # driver switches at least 25 ps before the target at the fast corner,
-# through a buffer beside the SRAM. Small buffers then follow that one
+# through a buffer beside the SRAM. Further buffers then follow that one
 # until the pin is within 5 ps of the target. A tap that arrives late is
 # taken away again and an earlier net is tried.
 proc tap_sram_clock {pin target} {
@@ -134,7 +134,7 @@ proc tap_sram_clock {pin target} {
     set sram  [$pin getInst]
     set label [string map {. _} [lindex [split [$sram getName] .] 0]]
     lassign [iterm_center $pin] pin_x pin_y
-    set reach [ord::microns_to_dbu 150]
+    set reach [ord::microns_to_dbu 80]
     set limit [expr {$target - 25}]
 
     for {set attempt 0} {$attempt < 8} {incr attempt} {
@@ -162,7 +162,7 @@ proc tap_sram_clock {pin target} {
         set net [odb::dbNet_create $block ${label}_clock]
         $pin connect $net
         set tap [add_clock_buffer ${label}_clock_tap BUFx4_ASAP7_75t_L [$driver getNet] $net $pin_x $pin_y]
-        lassign [delay_to_target $pin BUFx2_ASAP7_75t_L $target fast ${label}_clock] count arrival
+        lassign [delay_to_target $pin BUFx4_ASAP7_75t_L $target fast ${label}_clock] count arrival
         if {$arrival <= $target + 10} {
             break
         }
@@ -243,12 +243,12 @@ proc build_tile_trunk {pins} {
     set port_net [[$block findBTerm core_clock] getNet]
     set box      [[lindex [[$block findBTerm core_clock] getBPins] 0] getBBox]
     set root_net [odb::dbNet_create $block tile_clock_root]
-    add_clock_buffer tile_clock_root BUFx12_ASAP7_75t_L $port_net $root_net \
+    add_clock_buffer tile_clock_root_buffer BUFx12_ASAP7_75t_L $port_net $root_net \
         [expr {[$core xMin] + $um}] [expr {max([$box yMin], [$core yMin])}]
 
     set middle_x   [expr {([lindex $by_x 0 0] + [lindex $by_x end 0]) / 2}]
     set middle_net [odb::dbNet_create $block tile_clock_middle]
-    add_clock_buffer tile_clock_middle BUFx12_ASAP7_75t_L $root_net $middle_net $middle_x $channel_y
+    add_clock_buffer tile_clock_middle_buffer BUFx12_ASAP7_75t_L $root_net $middle_net $middle_x $channel_y
 
     foreach half $halves side {west east} {
         set half_x 0
@@ -257,7 +257,7 @@ proc build_tile_trunk {pins} {
         }
         set half_x   [expr {$half_x / [llength $half]}]
         set half_net [odb::dbNet_create $block tile_clock_$side]
-        add_clock_buffer tile_clock_$side BUFx12_ASAP7_75t_L $middle_net $half_net $half_x $channel_y
+        add_clock_buffer tile_clock_${side}_buffer BUFx12_ASAP7_75t_L $middle_net $half_net $half_x $channel_y
 
         foreach entry $half {
             set pin   [lindex $entry 1]

@@ -63,8 +63,16 @@ set register_root [lindex [lsearch -all -inline -not [[[$block findBTerm core_cl
 
 source flow/kitale_ice/clock_taps.tcl
 
+# The register tree hangs from the trunk's west half, so that paths
+# between the top's registers and the tiles share the clock path that far
+# and carry less on-chip variation.
+# Long clock wires get repeaters every 80 um, which keeps the slew at the
+# tree's pins under the kit's 60 ps at the typical corner, on the trunk
+# and on the leaves that reach the few registers beside the tiles.
 build_tile_trunk $tile_pins
-repair_clock_nets -max_wire_length 200
+$register_root disconnect
+$register_root connect [$block findNet tile_clock_west]
+repair_clock_nets -max_wire_length 80
 detailed_placement
 
 set ::clock_tree_built 1
@@ -76,24 +84,38 @@ set latest 0
 foreach pin $tile_pins {
     set latest [expr {max($latest, [pin_arrival [sta_pin $pin] slow])}]
 }
+set tile_sum 0.0
 foreach pin $tile_pins {
     set tile [[$pin getInst] getName]
     lassign [delay_to_target $pin BUFx4_ASAP7_75t_L $latest slow ${tile}_clock] count arrival
+    set tile_sum [expr {$tile_sum + $arrival}]
     puts [format "clock: %-8s pin %6.1f ps at the slow corner, %d delay buffers" $tile $arrival $count]
 }
 
-# The top's registers are then delayed as a whole until they meet the
-# tiles' registers, which the tiles' pins reach after the insertion delay
-# of the tile's Liberty.
-set tile_registers [expr {$latest + [tile_insertion slow]}]
-lassign [::clock_arrival::measure core_clock] name pins means
-set register_mean [sta::time_sta_ui [dict get $means slow]]
-set root_arrival  [pin_arrival [sta_pin $register_root] slow]
-lassign [delay_to_target $register_root BUFx12_ASAP7_75t_L \
-    [expr {$root_arrival + $tile_registers - $register_mean}] slow register_clock] count arrival
-lassign [::clock_arrival::measure core_clock] name pins means
+# The top's registers are then delayed as a whole, at their root, until
+# they meet the tiles' registers, which the tiles' pins reach after the
+# insertion delay of the tile's Liberty.
+proc register_mean {} {
+    lassign [::clock_arrival::measure core_clock] name pins means
+    return [sta::time_sta_ui [dict get $means slow]]
+}
+set tile_registers [expr {$tile_sum / [llength $tile_pins] + [tile_insertion slow]}]
+lassign [iterm_center $register_root] x y
+set count 0
+while {[register_mean] < $tile_registers - 5 && $count < 40} {
+    set net     [$register_root getNet]
+    set delayed [odb::dbNet_create $block register_clock_$count]
+    $register_root disconnect
+    $register_root connect $delayed
+    add_clock_buffer register_clock_delay_$count BUFx12_ASAP7_75t_L $net $delayed $x $y
+    incr count
+    estimate_parasitics -placement
+}
 puts [format "clock: registers %6.1f ps, tile registers %6.1f ps at the slow corner, %d delay buffers at the root" \
-    [sta::time_sta_ui [dict get $means slow]] $tile_registers $count]
+    [register_mean] $tile_registers $count]
+
+# The delay buffers stand at the root, away from the trunk's west node
+repair_clock_nets -max_wire_length 80
 
 detailed_placement
 estimate_parasitics -placement

@@ -275,3 +275,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 report_design_area
 
 write_db $top_build/3_3_scan.odb
+write_def $top_build/3_3_scan.def

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# top.mk : kitale_ice synthesis, floorplan and placement
+# top.mk : kitale_ice from synthesis to GDS
 # ----------------------------------------------------------------------------
 
 TOP_BUILD  = build/kitale_ice
@@ -29,13 +29,18 @@ endif
 export TILE_ABSTRACT TILE_SLOW_LIB
 
 .PHONY: top-synth top-floorplan top-power top-global top-place
-.PHONY: top-check top-design top-early top-ci ci
+.PHONY: top-scan top-cts top-route top-finish top-clock-report top-images
+.PHONY: top-check top-check-routed top-design top-early top-ci top-signoff ci
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
 top-power:     $(TOP_BUILD)/2_2_power.odb
 top-global:    $(TOP_BUILD)/3_1_global.odb
 top-place:     $(TOP_BUILD)/3_2_place.odb
+top-scan:      $(TOP_BUILD)/3_3_scan.odb
+top-cts:       $(TOP_BUILD)/4_cts.odb
+top-route:     $(TOP_BUILD)/5_2_route.odb
+top-finish:    $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -98,6 +103,85 @@ $(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/3_1_global.odb flow/kitale_ice/detail_p
 	$(call top_stage,detail_place,3_2_place)
 
 # ----------------------------------------------------------------------------
+# Scan, clock tree and routing
+# ----------------------------------------------------------------------------
+
+TOP_BACKEND = $(TOP_TCL) flow/kitale_ice/backend.tcl
+
+$(TOP_BUILD)/3_3_scan.odb: $(TOP_BUILD)/3_2_place.odb flow/kitale_ice/scan.tcl flow/common/scan_swap.tcl \
+                           flow/common/scan_stitch.tcl $(TOP_SDC) $(TOP_BACKEND)
+	$(call top_stage,scan,3_3_scan)
+
+# The tree is balanced to the insertion delay in the tile's slow view.
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_scan.odb flow/kitale_ice/cts.tcl flow/kitale_ice/clock_taps.tcl \
+                        $(TILE_SLOW_LIB) $(TOP_SDC) $(TOP_BACKEND)
+	$(call top_stage,cts,4_cts)
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/kitale_ice/global_route.tcl $(TOP_SDC) $(TOP_BACKEND)
+	$(call top_stage,global_route,5_1_grt)
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/kitale_ice/detail_route.tcl
+	$(call top_stage,detail_route,5_2_route)
+
+# ----------------------------------------------------------------------------
+# Final database, netlist and GDS
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb flow/kitale_ice/finish.tcl $(TOP_SDC) $(TOP_BACKEND)
+	$(call top_stage,finish,6_final)
+
+TOP_LEFS   = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+             $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+             $(PROJECT_ROOT)/$(TILE_ABSTRACT)
+TILE_GDS   = build/kitale_tile/6_final.gds
+TOP_GDS_IN = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(wildcard $(TILE_GDS))
+
+# KLayout finds the LEFs of its technology file relative to the DEF, and
+# streams a GDS without vias, warning only, where they are not found. The
+# SRAM has no layout in the kit, so its cell stays empty. Without the
+# tile's own GDS its cell stays empty too, and the stream says so. The
+# tile's files are read here but not remade, since that would route it.
+#
+# KLayout also reads every LEF beside the DEF by default, and the interim
+# tile abstract there would define the tile twice, so that is turned off.
+$(TOP_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+	sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $@
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt
+	@test -f $(TILE_GDS) || echo "WARNING: $(TILE_GDS) is missing, the tiles stay empty in $@"
+	GDS_ALLOW_EMPTY="fakeram_256x128$(if $(wildcard $(TILE_GDS)),,|kitale_tile)" \
+	klayout -zz -rd design_name=kitale_ice -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(TOP_GDS_IN)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
+	! grep -i "warning\|error" $(TOP_BUILD)/logs/6_gds.log | grep -v "Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match reader DBU"
+
+# ----------------------------------------------------------------------------
+# Clock report and pictures
+# ----------------------------------------------------------------------------
+
+top-clock-report: $(TOP_BUILD)/6_final.odb
+	@mkdir -p $(TOP_BUILD)/reports
+	rm -f $(TOP_BUILD)/reports/clock.txt
+	for corner in slow typical fast; do \
+	  TOP_CLOCK_CORNER=$$corner TOP_CLOCK_DB=$< $(OPENROAD_RUN) flow/kitale_ice/clock_report.tcl \
+	    > $(TOP_BUILD)/logs/clock_$$corner.log 2>&1; \
+	  status=$$?; grep "^clock" $(TOP_BUILD)/logs/clock_$$corner.log | tee -a $(TOP_BUILD)/reports/clock.txt; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+TOP_IMAGE = $(PYTHON_EXE) flow/kitale_ice/layout_image.py
+
+top-images: $(TOP_BUILD)/3_3_scan.odb $(TOP_BUILD)/6_final.odb
+	@mkdir -p runs/images
+	$(TOP_IMAGE) $(TOP_BUILD)/3_3_scan.def runs/images/kitale_ice_placed.png --lef $(TOP_LEFS)
+	$(TOP_IMAGE) $(TOP_BUILD)/6_final.def runs/images/kitale_ice_routed.png --lef $(TOP_LEFS) --routed
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -109,8 +193,15 @@ top-check: $(TOP_CHECK_DB)
 	TOP_CHECK_DB=$(TOP_CHECK_DB) $(OPENROAD_RUN) tests/floorplan/check_top.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/check_top.log; exit $${PIPESTATUS[0]}
 
+top-check-routed: $(TOP_BUILD)/6_final.odb
+	TOP_CHECK_DB=$< $(OPENROAD_RUN) tests/floorplan/check_top.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/check_top_final.log; exit $${PIPESTATUS[0]}
+
 top-design:
 	signoff run signoff/kitale_ice.toml --only lock,design,bench
+
+top-signoff: top-finish top-clock-report top-check-routed
+	signoff run signoff/kitale_ice.toml -j 6 --out build/so/ice_full
 
 # The early run times the tile's ports through the same tile views as the
 # flow. Until the tile hands over its own, the placed tile's slow view

@@ -9,7 +9,7 @@ source flow/common/timing_summary.tcl
 set build   $::env(TILE_BUILD)
 set reports $build/reports
 
-read_db $build/5_3_repair.odb
+read_db $build/5_3_slew.odb
 apply_platform_settings
 
 # ----------------------------------------------------------------------------
@@ -17,8 +17,14 @@ apply_platform_settings
 # ----------------------------------------------------------------------------
 
 # Fill cells carry only the rails, so they go in after routing without
-# touching a wire. Decap cells are left out for the same reason.
-filler_placement [list FILLERxp5_ASAP7_75t_$primary_tag FILLER_ASAP7_75t_$primary_tag]
+# touching a wire. Decap cells are left out for the same reason. Each
+# flavour brings its own fill, since gaps next to SLVT cells need the
+# SLVT implant.
+set fillers {}
+foreach tag $vt_tags {
+  lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -10,9 +10,28 @@ set build   $::env(TILE_BUILD)
 set reports $build/reports
 
 read_db $build/4_cts.odb
+
+# Flavours that the tree's database does not hold yet
+foreach tag $vt_tags {
+  if {[[ord::get_db] findLib asap7sc7p5t_28_${tag}_1x_220121a] eq "NULL"} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+}
 apply_platform_settings
 set ::clock_tree_built 1
 source flow/kitale_tile/flow_sdc.tcl
+
+# Scan shift times every input from 0 ps after the mean clock arrival. For
+# hold that is tighter than the functional budgets (100 ps on the store read
+# data), so the repair below also sees it. scan_enable keeps its own budget,
+# since a second delay against the reference pin would move its setup too.
+set shift_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {scan_enable test_mode}} {
+    lappend shift_inputs $port
+  }
+}
+set_input_delay {*}[at_mean_arrival core_clock] -min 0 -add_delay $shift_inputs
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -33,8 +52,10 @@ timing_summary "at global route"
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 12 -verbose
+# Margins cover the step from the global-route estimate to extraction,
+# which cost 2 ps of setup and 8 ps of hold in the first routed run.
+repair_timing -setup -setup_margin 15 -verbose
+repair_timing -hold -hold_margin 16 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 check_placement -verbose

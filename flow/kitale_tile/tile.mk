@@ -22,7 +22,7 @@ tile-global:    $(TILE_BUILD)/3_2_global.odb
 tile-place:     $(TILE_BUILD)/3_3_place.odb
 tile-scan:      $(TILE_BUILD)/3_4_scan.odb
 tile-cts:       $(TILE_BUILD)/4_cts.odb
-tile-route:     $(TILE_BUILD)/5_3_repair.odb
+tile-route:     $(TILE_BUILD)/5_3_slew.odb
 tile-finish:    $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
 tile-views:     $(TILE_BUILD)/kitale_tile.lef
 tile-all:       tile-finish tile-views tile-images
@@ -55,6 +55,17 @@ define tile_stage
 	  || { tail -n 30 $(TILE_BUILD)/logs/$(2).log; exit 1; }
 endef
 
+# From global routing on, timing repair may also use SLVT cells, within the
+# SLVT share of the specification. Flops and the clock tree stay LVT.
+TILE_ROUTE_VT  = $(ASAP7_USE_VT) SLVT
+TILE_ROUTE_ENV = ASAP7_USE_VT="$(TILE_ROUTE_VT)"
+
+define tile_route_stage
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
+	$(TILE_ROUTE_ENV) $(OPENROAD_RUN) flow/kitale_tile/$(1).tcl > $(TILE_BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(TILE_BUILD)/logs/$(2).log; exit 1; }
+endef
+
 $(TILE_BUILD)/2_1_floorplan.odb: $(TILE_BUILD)/1_synth.v flow/kitale_tile/floorplan.tcl flow/common/scan_swap.tcl $(TILE_TCL)
 	$(call tile_stage,floorplan,2_1_floorplan)
 
@@ -81,29 +92,33 @@ $(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_4_scan.odb flow/kitale_tile/cts.tcl $(T
 	$(call tile_stage,cts,4_cts)
 
 $(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb flow/kitale_tile/global_route.tcl $(TILE_SDC) $(TILE_TCL)
-	$(call tile_stage,global_route,5_1_grt)
+	$(call tile_route_stage,global_route,5_1_grt)
 
 $(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/5_1_grt.odb flow/kitale_tile/detail_route.tcl
-	$(call tile_stage,detail_route,5_2_route)
+	$(call tile_route_stage,detail_route,5_2_route)
 
-$(TILE_BUILD)/5_3_repair.odb: $(TILE_BUILD)/5_2_route.odb flow/kitale_tile/route_repair.tcl $(TILE_SDC) $(TILE_TCL)
-	$(call tile_stage,route_repair,5_3_repair)
+# Slew at the extracted wires, mended by flavour swaps that keep the wires
+$(TILE_BUILD)/5_3_slew.odb: $(TILE_BUILD)/5_2_route.odb flow/kitale_tile/extract.tcl flow/kitale_tile/slew_repair.tcl $(TILE_SDC) $(TILE_TCL)
+	TILE_EXTRACT_DB=$< TILE_EXTRACT_SPEF=$(TILE_BUILD)/5_3_route.spef \
+	  $(TILE_ROUTE_ENV) $(OPENROAD_RUN) flow/kitale_tile/extract.tcl > $(TILE_BUILD)/logs/5_3_extract.log 2>&1 \
+	  || { tail -n 30 $(TILE_BUILD)/logs/5_3_extract.log; exit 1; }
+	$(call tile_route_stage,slew_repair,5_3_slew)
 
 # ----------------------------------------------------------------------------
 # Final database, netlist and GDS
 # ----------------------------------------------------------------------------
 
-$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_3_repair.odb flow/kitale_tile/finish.tcl $(TILE_SDC) $(TILE_TCL)
-	$(call tile_stage,finish,6_final)
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_3_slew.odb flow/kitale_tile/finish.tcl $(TILE_SDC) $(TILE_TCL)
+	$(call tile_route_stage,finish,6_final)
 
-TILE_VT_TAGS = $(patsubst %VT,%,$(ASAP7_USE_VT))
+TILE_VT_TAGS = $(patsubst %VT,%,$(TILE_ROUTE_VT))
 TILE_LEFS    = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                $(foreach tag,$(TILE_VT_TAGS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 TILE_GDS_IN  = $(foreach tag,$(TILE_VT_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
 # KLayout finds the LEFs of its technology file relative to the DEF, and
 # streams a GDS without vias, warning only, where they are not found.
-$(TILE_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+$(TILE_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(TILE_BUILD)/5_2_route.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TILE_LEFS) --reference-dir $(TILE_BUILD)
 
@@ -123,7 +138,7 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/klayout.lyt
 define tile_views
 	@mkdir -p $(TILE_BUILD)/logs
 	for corner in slow typical fast; do \
-	  TILE_VIEW_CORNER=$$corner TILE_VIEW_DB=$(1) $(OPENROAD_RUN) flow/kitale_tile/views.tcl \
+	  TILE_VIEW_CORNER=$$corner TILE_VIEW_DB=$(1) $(TILE_ROUTE_ENV) $(OPENROAD_RUN) flow/kitale_tile/views.tcl \
 	    > $(TILE_BUILD)/logs/views_$$corner.log 2>&1 \
 	    || { tail -n 30 $(TILE_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
@@ -154,9 +169,9 @@ tile-ci: tile-global tile-check tile-early
 
 # Slice sites after the tree and in the routed tile. The routed database is
 # read before fill, since the check counts every cell into utilization.
-tile-check-routed: $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/5_3_repair.odb
+tile-check-routed: $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/5_2_route.odb
 	for database in $^; do \
-	  TILE_CHECK_DB=$$database $(OPENROAD_RUN) tests/floorplan/check_tile.tcl 2>&1 \
+	  TILE_CHECK_DB=$$database $(TILE_ROUTE_ENV) $(OPENROAD_RUN) tests/floorplan/check_tile.tcl 2>&1 \
 	    | tee $(TILE_BUILD)/logs/check_$$(basename $$database .odb).log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
@@ -165,7 +180,7 @@ tile-clock-report: $(TILE_BUILD)/6_final.odb
 	@mkdir -p $(TILE_BUILD)/reports
 	rm -f $(TILE_BUILD)/reports/clock.txt
 	for corner in slow typical fast; do \
-	  TILE_CLOCK_CORNER=$$corner TILE_CLOCK_DB=$< $(OPENROAD_RUN) flow/kitale_tile/clock_report.tcl \
+	  TILE_CLOCK_CORNER=$$corner TILE_CLOCK_DB=$< $(TILE_ROUTE_ENV) $(OPENROAD_RUN) flow/kitale_tile/clock_report.tcl \
 	    > $(TILE_BUILD)/logs/clock_$$corner.log 2>&1; \
 	  status=$$?; grep "^clock" $(TILE_BUILD)/logs/clock_$$corner.log | tee -a $(TILE_BUILD)/reports/clock.txt; \
 	  test $$status -eq 0 || exit 1; \

@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl : kitale_ice long-wire repair and global routing
+# ----------------------------------------------------------------------------
+
+source flow/kitale_ice/backend.tcl
+
+read_db $top_build/4_cts.odb
+read_corner_views {slow fast}
+set ::clock_tree_built 1
+read_stage_constraints
+set_kit_parasitics
+set_dont_use $dont_use_cells
+set reports $top_build/reports
+
+# ----------------------------------------------------------------------------
+# Long wires
+# ----------------------------------------------------------------------------
+
+# The tiles' pins carry no slew limit, so the long wires into them are
+# buffered by length. Routed, they ran 330 ps with 1 ns of slew at a pin,
+# and chain wires across the die took up to 240 ps for each 200 um.
+# Repair runs here on placement parasitics, because repair inside an
+# incremental global route stopped twice with GRT-0229.
+estimate_parasitics -placement
+repair_design -max_wire_length 100
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Over the tiles only M7 is free, so every wire that crosses the array
+# runs there. M2 and M3 keep less of their capacity, and the critical
+# nets are routed first, so that long wires climb to the thicker layers:
+# this took the worst routed-estimate slack from -390 to -312 ps.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.7
+set_global_routing_layer_adjustment M3 0.6
+
+# Any overflow stops the stage
+global_route -critical_nets_percentage 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+timing_summary "at global route"
+
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_1_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/5_1_hold_fast.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_electrical.txt
+report_design_area
+
+write_guides $top_build/5_1_route.guide
+write_db $top_build/5_1_grt.odb
