@@ -30,3 +30,26 @@ ci-flow:
 
 ci:
 	$(MAKE) -j 3 --output-sync=target ci-function-tile ci-function-top ci-flow
+
+# ----------------------------------------------------------------------------
+# Sign-off from a clean checkout
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, the sign-off command at each level (tile first, since
+# the top reads its views), and the project's own scripts. Takes hours, so it
+# runs outside CI. Every step runs even when one before it fails, and the
+# target fails if any did.
+.PHONY: signoff xcheck
+
+SIGNOFF_STEPS = tile-signoff tile-scan-shift tile-clock-report tile-check-routed \
+                top-signoff xcheck
+
+xcheck:
+	sh tests/xcheck/run.sh
+
+signoff:
+	status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status

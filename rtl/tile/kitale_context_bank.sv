@@ -217,6 +217,17 @@ module kitale_context_bank #(
     end
   end
 
+  // Checking starts at the first reset, so that a simulation from a random
+  // state does not judge registers that the reset has not reached yet. The
+  // register loads nothing but assertions and is removed in synthesis.
+  logic checks_enabled = 1'b0;
+
+  always @(posedge core_clock) begin
+    if (reset) begin
+      checks_enabled <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < CONTEXT_GROUPS; b++) begin : bank
     for (genvar s = 0; s < 32; s++) begin : slot
       logic        unit_write;
@@ -252,7 +263,7 @@ module kitale_context_bank #(
       assign entry_q[b][s] = value_q;
 
       always @(posedge core_clock) begin
-        if (!reset) begin
+        if (!reset && checks_enabled) begin
           assert (!(unit_write && word_write))
             else $error("prefetch and unit write meet in bank %0d slot %0d", b, s);
         end
@@ -272,7 +283,7 @@ module kitale_context_bank #(
   end
 
   always @(posedge core_clock) begin
-    if (!reset && diagonal_write_valid && pair_write_valid) begin
+    if (!reset && checks_enabled && diagonal_write_valid && pair_write_valid) begin
       assert (!(diagonal_write_bank == pair_write_bank && diagonal_write_slot[4:1] == pair_write_index))
         else $error("diagonal and entry writes meet in one slot");
     end

@@ -178,8 +178,19 @@ module kitale_row_control #(
     end
   end
 
+  // Checking starts at the first reset, so that a simulation from a random
+  // state does not judge registers that the reset has not reached yet. The
+  // register loads nothing but assertions and is removed in synthesis.
+  logic checks_enabled = 1'b0;
+
   always @(posedge core_clock) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_enabled <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clock) begin
+    if (!reset && checks_enabled) begin
       if (boundary_issue) begin
         assert (group_hit)
           else $error("row starts a frame whose group is in no bank");

@@ -522,8 +522,19 @@ module kitale_store_controller #(
   // Assertions
   // ----------------------------------------------------------------------------
 
+  // Checking starts at the first reset, so that a simulation from a random
+  // state does not judge registers that the reset has not reached yet. The
+  // register loads nothing but assertions and is removed in synthesis.
+  logic checks_enabled = 1'b0;
+
   always @(posedge core_clock) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_enabled <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clock) begin
+    if (!reset && checks_enabled) begin
       for (int r = 0; r < 2; r++) begin
         if (exchange_request[r]) begin
           assert (!exchange_pending_q[r])

@@ -570,8 +570,19 @@ module kitale_tile #(
   // Assertions
   // ----------------------------------------------------------------------------
 
+  // Checking starts at the first reset, so that a simulation from a random
+  // state does not judge registers that the reset has not reached yet. The
+  // register loads nothing but assertions and is removed in synthesis.
+  logic checks_enabled = 1'b0;
+
   always @(posedge core_clock) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_enabled <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clock) begin
+    if (!reset && checks_enabled) begin
       assert (!(rotation_issue[0] && rotation_issue[1]))
         else $error("both rows issue into the rotation unit in one cycle");
       assert (!(boundary_issue[0] && boundary_issue[1]))
