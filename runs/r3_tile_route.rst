@@ -27,7 +27,8 @@ against -min 0 on the inputs. A post-route repair with incremental detailed rout
 run 1 and abandoned: the router rerouted every net over the old wires (712,815 violations at 30%
 of the first iteration).
 
-The sign-off command's full run on run 3 passed every check that it finished except electrical:
+The sign-off command's full run on run 3 ended SIGNOFF FAIL with 24 checks passed and electrical,
+ir and record failed:
 
 ::
 
@@ -40,8 +41,8 @@ The sign-off command's full run on run 3 passed every check that it finished exc
 
 The slew misses lie on scan_enable leaf nets of 70 to 85 fF, whose far pins see 0.33 to 0.34 ns.
 The fix is a split of those buffers before routing and another detailed route (about 55 minutes),
-which was not run. The IR-drop check on run 1's database read 0.33% on VDD and 0.36% on VSS against
-0.3%, so the grid needs more M5 and M6 metal. Power and ir of run 3 had not reported when this
-record was written. The tile's clock tree has an insertion delay of 296 to 360 ps at SS, 63.8 ps of
+which was not run. The IR-drop check read 0.349% on VDD and 0.369% on VSS against 0.3%, at 28.0 mW against the
+plan's estimate of 10 mW, so the grid needs more M5 and M6 metal. The record check failed because
+runs/signoff.csv has no row for the tile yet. The tile's clock tree has an insertion delay of 296 to 360 ps at SS, 63.8 ps of
 register skew and a worst tree-pin slew of 48.7 ps at typical (limit 60). The scan shift
 simulation passes on the final netlist and fails on two broken copies.

@@ -10,9 +10,8 @@ ASAP7.
 
 ![placed top level: west column with the snapshot buffers and top logic, eight tiles with their factor stores](runs/images/kitale_ice_placed.png)
 
-The design is **not signed off**. Both levels are routed to GDS at full size. The tile passes
-every check of the sign-off command that reported except electrical (scan-enable slew) and, on an
-earlier database, IR drop. The top is routed but misses timing and its full run did not finish.
+The design is **not signed off**. Both levels are routed to GDS at full size. The tile passes 24
+checks of the sign-off command and fails electrical (scan-enable slew), IR drop and record. The top is routed but misses timing and its full run did not finish.
 The figures below come from commit 3569e40 and the runs that the table names (runs/runs.rst).
 RTL freeze is not declared.
 
@@ -33,7 +32,7 @@ RTL freeze is not declared.
 | Die outline | about 3:2 | 542.6 x 360.7 um | P1 |
 | Slice sites | within 1 um | 3,843 registers, worst 0.000 um (placed, clock tree) | T2, R3 |
 | SLVT share | at most 32% of cells | tile 0.15% (96 cells), top 0% | R3 |
-| Tile IR drop | 0.3% | 0.33% VDD, 0.36% VSS (run 1 database; open) | R3 |
+| Tile IR drop | 0.3% | 0.349% VDD, 0.369% VSS at 28.0 mW (open) | R3 |
 | Top IR drop | 1.7% | not run | |
 | Readouts bit-exact with the model | every word | every word of nine runs | B1 |
 | Coverage | 90% lines and branches | tile 99.0%; top passes the bar | U1 |
