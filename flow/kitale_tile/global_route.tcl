@@ -51,7 +51,10 @@ timing_summary "at global route"
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+
+# The scan-enable leaf nets of about 62 loads reached 0.33 ns at their far
+# pins after routing, against 0.32 ns, so the nets are split with margin here.
+repair_design -slew_margin 20
 # Margins cover the step from the global-route estimate to extraction,
 # which cost 2 ps of setup and 8 ps of hold in the first routed run.
 repair_timing -setup -setup_margin 15 -verbose
