@@ -869,6 +869,11 @@ module kitale_ice_tb;
     align_core();
     core_reset_busy = 1'b1;
     monitors_on     = 1'b0;
+
+    // In a netlist, shifting scrambles the registers that drive a block
+    // kept as RTL, its reset included, so the design's own assertions
+    // rest until the functional resets that follow
+    $assertoff(0, dut);
     core_reset_n    = 1'b0;
     ring_reset_n    = 1'b0;
     on_core_reset();
@@ -893,6 +898,7 @@ module kitale_ice_tb;
     @(negedge core_clock);
     on_core_reset();
     monitors_on         = 1'b1;
+    $asserton(0, dut);
     core_reset_n        = 1'b1;
     core_release_cycle  = cycle;
     core_reset_busy     = 1'b0;
