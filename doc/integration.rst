@@ -87,8 +87,8 @@ ring_reset_n rises.
 
 core_clock runs at 941 ps in the functional mode and ring_clock at 10 ns, asynchronous to it. In
 the scan shift mode both run at 10 ns. The block tolerates up to 5 ns of skew between the two
-clock ports in scan shift, because each chain that changes clock does so once, through a lock-up
-latch.
+clock ports in scan shift, because every change of clock along a chain passes a lock-up latch.
+Every scan_out is launched by core_clock.
 
 6 Power
 =======

@@ -396,7 +396,10 @@ bank holding g once g's last update in that row has landed. When both rows of a 
 the tile asserts readout_flushed. When all tiles show readout_flushed, the readout control
 fetches the four words of tile 0, then of tile 1, and so on to tile 7, one tile at a time into a
 four-word buffer, and presents them on readout_data. A readout returns 32 words, and readout_last
-marks the last.
+marks the last. Each tile's fetch strobe passes one register in the top, placed in the channel
+between the tile rows beside that tile's pins, so a tile sees its fetch two cycles after the
+readout control decides it. The readout control counts the returning words, so the added cycle
+only delays each tile's words.
 
 8 Configuration ring
 ====================
@@ -452,7 +455,8 @@ Scan is full. Flip-flops are swapped for scan flip-flops after placement by the 
 script. The tile has two chains and the top 16. Top chain c enters at scan_in[c], runs through
 chain c mod 2 of tile c / 2 first (the RTL wires the tile's scan inputs to the ports), then through
 a share of the top's own core_clock registers and, on the chains that hold them, behind a lock-up
-latch, the ring_clock registers, and leaves at scan_out[c]. ASAP7's scan flip-flop has only an
+latch, the ring_clock registers. A chain with ring_clock registers returns through a second lock-up
+latch to its last core_clock registers, so every scan_out[c] is launched by core_clock. ASAP7's scan flip-flop has only an
 inverted output, so chains invert. In
 scan_shift mode (scan_enable = 1, test_mode = 1) test_mode bypasses the reset synchronizers so
 that resets are controlled from the ports.
@@ -479,7 +483,8 @@ clock-to-output and setup.
 
 In scan_shift mode both clocks run at 10 ns. A chain that passes from registers of one clock to
 registers of the other contains a lock-up latch (DLLx1, transparent while its clock is low) at
-every such change, and each chain is ordered so that it changes clock at most once. With the
+every such change, clocked by the clock that launches into it. Each chain is ordered so that it
+visits the ring_clock registers at most once and ends on a core_clock register. With the
 lock-up latch a chain tolerates up to half a shift period (5 ns) of skew between core_clock and
 ring_clock at the ports in either direction. The scan shift simulation runs with the two clocks
 1 ns apart in each direction.

@@ -11,7 +11,7 @@ kitale_tile,excepted_endpoints,0
 kitale_tile,exceptions,3
 kitale_tile,hold_slack_ns,0.007251
 kitale_tile,period_ns,0.941
-kitale_tile,power_mw,28.2071
+kitale_tile,power_mw,28.1954
 kitale_tile,setup_slack_ns,0.032354
 kitale_tile,synth_cells,56459
 kitale_tile,timed_endpoints,34957

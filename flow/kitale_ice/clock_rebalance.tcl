@@ -128,7 +128,7 @@ proc rebalance_clocks {lead register_offset} {
     set tile_registers [expr {$latest + [tile_insertion slow] + $register_offset}]
     lassign [::clock_arrival::measure core_clock] name measured means
     set registers  [sta::time_sta_ui [dict get $means slow]]
-    set root_chain [upstream_buffers $root register_clock_*delay*]
+    set root_chain [upstream_buffers $root register_clock_*]
     set root_step  [chain_step $root_chain slow 24.0]
     set root_moves [expr {int(floor(($registers - $tile_registers) / $root_step + 0.5))}]
     set root_moves [expr {min($root_moves, [llength $root_chain])}]
@@ -165,9 +165,15 @@ proc rebalance_clocks {lead register_offset} {
     }
 
     # Changes
+    # The top's registers among the tiles hang from a tile's clock pin net
+    # (cts.tcl): they take the same padding as their tile.
     dict for {name add} $tile_adds {
         if {$add > 0} {
             add_delay_buffers [[$block findInst $name] findITerm core_clock] BUFx4_ASAP7_75t_L $add ${name}_clock_pad
+            set far_tap [$block findInst ${name}_far_clock_tap]
+            if {$far_tap ne "NULL"} {
+                add_delay_buffers [$far_tap findITerm A] BUFx4_ASAP7_75t_L $add ${name}_far_clock_pad
+            }
         }
     }
     if {$root_moves > 0} {

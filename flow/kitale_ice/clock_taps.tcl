@@ -67,7 +67,10 @@ proc driver_register_arrival {inst corner} {
             }
             set clock [$driver findITerm CLK]
             if {$clock ne "NULL"} {
-                dict set registers [$driver getName] $clock
+                # Registers not yet on the tree are left out
+                if {[$clock getNet] ne "NULL"} {
+                    dict set registers [$driver getName] $clock
+                }
                 continue
             }
             foreach input [$driver getITerms] {

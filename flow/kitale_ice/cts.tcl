@@ -45,6 +45,47 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# The top's registers that stand among the tiles, east of the west column
+# (the tile control and fetch registers that the floorplan fixes in the
+# channel, and any that the placer put there), are taken off too. On the
+# routed top of record (run R7) the register tree reached them from the
+# west column through 300 ps of wire, 150 to 270 ps after the other
+# registers, and global route put them 320 ps later still, so hold repair
+# strung 400 ps of buffers in front of the ready and flushed combiners.
+# They are fed from the clock pin net of the nearest tile instead.
+set tiles       [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getName]}] kitale_tile]
+set tiles       [lmap entry $tiles {lindex $entry 0}]
+set lowest      [tcl::mathfunc::min {*}[lmap inst $tiles {[$inst getBBox] yMin}]]
+set array_west  [tcl::mathfunc::min {*}[lmap inst $tiles {[$inst getBBox] xMin}]]
+set column_east [tcl::mathfunc::min {*}[lmap inst $tiles {[$inst getBBox] xMax}]]
+set channel_bottom 0
+set channel_top    [[$block getDieArea] yMax]
+foreach inst $tiles {
+    set box [$inst getBBox]
+    if {[$box yMin] == $lowest} {
+        set channel_bottom [expr {max($channel_bottom, [$box yMax])}]
+    } else {
+        set channel_top [expr {min($channel_top, [$box yMin])}]
+    }
+}
+set far_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getName] ne "core_clock"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set in_channel [expr {$x >= $array_west && $y >= $channel_bottom && $y < $channel_top}]
+    if {$in_channel || $x >= $column_east} {
+        lappend far_pins $pin
+        $pin disconnect
+    }
+}
+puts "clock: [llength $far_pins] registers in the channel or east of the first tile column are fed from the tile pins"
+
 # ----------------------------------------------------------------------------
 # Register tree
 # ----------------------------------------------------------------------------
@@ -62,13 +103,16 @@ set register_root [lindex [lsearch -all -inline -not [[[$block findBTerm core_cl
 # ----------------------------------------------------------------------------
 
 source flow/kitale_ice/clock_taps.tcl
+source flow/kitale_ice/clock_rebalance.tcl
 
 # The register tree hangs from the trunk's west half, so that paths
 # between the top's registers and the tiles share the clock path that far
 # and carry less on-chip variation.
-# Long clock wires get repeaters every 80 um, which keeps the slew at the
-# tree's pins under the kit's 60 ps at the typical corner, on the trunk
-# and on the leaves that reach the few registers beside the tiles.
+# Long clock wires get repeaters every 80 um. Every 50 um, the trunk's
+# repeaters added 150 ps of insertion delay at placement, and each port
+# path pays 10% of that delay in derates (run R8a); every 80 um, the
+# routed top of record (run R7) read up to 183 ps of slew at typical on
+# eight trunk pins, against the kit's 60 ps.
 build_tile_trunk $tile_pins
 $register_root disconnect
 $register_root connect [$block findNet tile_clock_west]
@@ -139,6 +183,79 @@ foreach pin $sram_pins {
     }
     tap_sram_clock $pin $target
 }
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Registers among the tiles
+# ----------------------------------------------------------------------------
+
+# Each register goes with the tile whose clock pin is nearest. The
+# registers of one tile share a tap buffer beside that tile's clock pin,
+# so that the pin's own net stays short, and delay buffers in front of
+# the tap until their mean arrival meets the tile's registers at the slow
+# corner.
+proc far_mean {pins corner} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [pin_arrival [sta_pin $pin] $corner]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+set far_groups [dict create]
+foreach pin $far_pins {
+    lassign [iterm_center $pin] x y
+    set best ""
+    foreach tile_pin $tile_pins {
+        lassign [iterm_center $tile_pin] tx ty
+        set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [[$tile_pin getInst] getName]]
+        }
+    }
+    dict lappend far_groups [lindex $best 1] $pin
+}
+set far_taps [dict create]
+dict for {tile pins} $far_groups {
+    set net [odb::dbNet_create $block ${tile}_far_clock]
+    foreach pin $pins {
+        $pin connect $net
+    }
+    set tile_pin [[$block findInst $tile] findITerm core_clock]
+    set tile_net [$tile_pin getNet]
+    lassign [iterm_center $tile_pin] x y
+    set box [[$block findInst $tile] getBBox]
+    set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? $x - 3 * [ord::microns_to_dbu 1] : $x + 3 * [ord::microns_to_dbu 1]}]
+    dict set far_taps $tile [add_clock_buffer ${tile}_far_clock_tap BUFx4_ASAP7_75t_L $tile_net $net $x $y]
+}
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 80
+detailed_placement
+dict for {tile pins} $far_groups {
+    set tap    [dict get $far_taps $tile]
+    set target [tile_register_arrival $tile slow]
+    set count 0
+    estimate_parasitics -placement
+    while {[far_mean $pins slow] < $target - 5 && $count < 40} {
+        add_delay_buffers [$tap findITerm A] BUFx4_ASAP7_75t_L 1 ${tile}_far_clock_delay_$count
+        incr count
+        estimate_parasitics -placement
+    }
+    puts [format "clock: %-8s %2d registers among the tiles at %6.1f ps, tile registers %6.1f ps (slow), %d delay buffers" \
+        $tile [llength $pins] [far_mean $pins slow] $target $count]
+}
+detailed_placement
+
+
+# ----------------------------------------------------------------------------
+# Balance after the taps
+# ----------------------------------------------------------------------------
+
+# The taps and their repeaters load the tile trunk. On the first run with
+# the channel registers' taps, the tile pins came out 100 ps after the
+# top's registers, so the tile pins, the register root and the SRAM taps
+# are balanced again before timing repair, as at global route.
+estimate_parasitics -placement
+rebalance_clocks $lead 0.0
 detailed_placement
 
 # ----------------------------------------------------------------------------

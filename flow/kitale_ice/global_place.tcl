@@ -76,6 +76,36 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set x [expr {$x + [[$inst getMaster] getWidth] + 4 * $site_width}]
 }
 
+# Each tile's fetch register stands in the same channel row, at the x of
+# that tile's readout_fetch pin, so that about half of the way from the
+# readout control lies before it and the rest, up or down the tile's
+# pin edge, after it.
+set fetch_count 0
+foreach inst [$block getInsts] {
+    if {![regexp {^tile_readout_fetch\\?\[(\d)\\?\]\$} [$inst getName] -> index]} {
+        continue
+    }
+    set tile [$block findInst u_tile_$index]
+    if {$tile eq "NULL"} {
+        error "placement: no u_tile_$index for [$inst getName]"
+    }
+    set pin_box [[$tile findITerm readout_fetch] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+    set x [expr {$row_x + (($pin_x - $row_x) / $site_width) * $site_width}]
+    set row_box [$hub_row getBBox]
+    if {$x < [$row_box xMin] || $x + [[$inst getMaster] getWidth] > [$row_box xMax]} {
+        error "placement: [$inst getName] at x [ord::dbu_to_microns $x] lies outside the channel row"
+    }
+    $inst setOrient [$hub_row getOrient]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    puts [format "placement: %s at (%.3f, %.3f)" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $row_y]]
+    incr fetch_count
+}
+if {$fetch_count != 8} {
+    error "placement: $fetch_count tile fetch registers found, 8 expected"
+}
+
 global_placement \
     -timing_driven \
     -routability_driven \

@@ -160,6 +160,7 @@ set lockup      [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
 set chain_count 16
 set total       [llength $scan_flops]
 set core_net    [port_net $block core_clock]
+set ring_net    [port_net $block ring_clock]
 set next        0
 set placed      0
 
@@ -194,23 +195,37 @@ proc distance {inst x y} {
     return [expr {abs($ix - $x) + abs($iy - $y)}]
 }
 
+# Share of the top's registers for each chain, cut where the running
+# count reaches that chain's part of the total
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-
-    # Share of the top's registers, cut where the running count reaches
-    # this chain's part of the total
     set limit [expr {($chain + 1) * $total / $chain_count}]
-    set core_units {}
-    set ring_flops {}
+    set share_core($chain) {}
+    set share_ring($chain) {}
     while {$next < [llength $order] && $placed < $limit} {
         set unit [lindex $order $next]
         if {[clock_of [lindex $unit 0]] eq "core_clock"} {
-            lappend core_units $unit
+            lappend share_core($chain) $unit
         } else {
-            lappend ring_flops {*}$unit
+            lappend share_ring($chain) {*}$unit
         }
         incr placed [llength $unit]
         incr next
     }
+}
+
+# A chain of ring_clock registers alone borrows the last core_clock unit
+# of the chain before it to end on
+for {set chain 1} {$chain < $chain_count} {incr chain} {
+    set previous [expr {$chain - 1}]
+    if {[llength $share_ring($chain)] && ![llength $share_core($chain)] && [llength $share_core($previous)] > 1} {
+        set share_core($chain)    [list [lindex $share_core($previous) end]]
+        set share_core($previous) [lrange $share_core($previous) 0 end-1]
+    }
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set core_units $share_core($chain)
+    set ring_flops $share_ring($chain)
 
     # Tile chain, reached from the port in the RTL
     set tile    [$block findInst u_tile_[expr {$chain / 2}]]
@@ -236,6 +251,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set core_units [lreverse $core_units]
         }
     }
+
+    # A chain with ring_clock registers ends on its last core_clock unit,
+    # behind a second lock-up latch, so that scan_out is launched by
+    # core_clock like every other scan output and no functional-mode path
+    # runs from a ring_clock register to a core_clock port.
+    set tail_flops {}
+    if {[llength $ring_flops]} {
+        if {![llength $core_units]} {
+            error "scan: chain $chain has ring_clock registers and no core_clock unit to end on"
+        }
+        set tail_flops [lindex $core_units end]
+        set core_units [lrange $core_units 0 end-1]
+    }
     set core_flops [concat {*}$core_units]
     foreach inst $core_flops {
         append_flop $inst
@@ -256,15 +284,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             }
             append_flop $inst
         }
+
+        # Back to core_clock behind a latch on ring_clock, transparent
+        # while that clock is low
+        set latch [odb::dbInst_create $block $lockup scan_lockup_${chain}_return]
+        [$latch findITerm CLK] connect $ring_net
+        [$latch findITerm D] connect $head
+        set head [odb::dbNet_create $block scan_chain_${chain}_return]
+        [$latch findITerm Q] connect $head
+        $latch setLocation {*}[[lindex $ring_flops end] getLocation]
+        $latch setPlacementStatus PLACED
+        foreach inst $tail_flops {
+            append_flop $inst
+        }
     }
 
     # Tail
     [port_buffer_input $block [$block findBTerm scan_out\[$chain\]] $buffer] connect $head
 
-    set last [lindex [concat $core_flops $ring_flops] end]
-    puts [format "scan: chain %2d  tile %d chain %d, %3d core_clock and %3d ring_clock registers, %d lock-up latch, last %s" \
-        $chain [expr {$chain / 2}] $index [llength $core_flops] [llength $ring_flops] \
-        [expr {[llength $ring_flops] > 0}] [$last getName]]
+    set last [lindex [concat $core_flops $ring_flops $tail_flops] end]
+    puts [format "scan: chain %2d  tile %d chain %d, %3d core_clock and %3d ring_clock registers, %d lock-up latches, last %s" \
+        $chain [expr {$chain / 2}] $index [expr {[llength $core_flops] + [llength $tail_flops]}] [llength $ring_flops] \
+        [expr {[llength $ring_flops] > 0 ? 2 : 0}] [$last getName]]
 }
 if {$placed != $total} {
     error "scan: $placed of $total registers stitched"

@@ -59,6 +59,7 @@ module kitale_ice (
   logic                tiles_ready;
   logic                tiles_flushed;
   logic [7:0]          readout_fetch;
+  logic [7:0]          tile_readout_fetch;
   logic [7:0]          store_chip_enable;
   logic [7:0]          store_write_enable;
   logic [7:0][7:0]     store_address;
@@ -161,6 +162,19 @@ module kitale_ice (
       tiles_ready   <= &tile_ready;
       tiles_flushed <= &readout_flushed;
     end
+  end
+
+  // Each tile's fetch strobe passes through one more register, which the
+  // floorplan puts in the channel beside that tile's pins: on the routed
+  // top of record (run R7) the path from the readout request port through
+  // the readout control to the far tile's fetch pin spanned about 1.5
+  // periods. The readout control counts the words that come back, so the
+  // added cycle only delays each tile's words by one cycle. The stage has
+  // no reset of its own, because a reset from the west column would cross
+  // the die in one cycle again. It is clear one cycle after readout_fetch,
+  // which the reset clears, and so before the tiles leave reset.
+  always_ff @(posedge core_clock) begin
+    tile_readout_fetch <= readout_fetch;
   end
 
   // ==========================================================================
@@ -386,7 +400,7 @@ module kitale_ice (
     .readout_in_data     (readout_link_data[1]),
     .readout_out_valid   (readout_link_valid[0]),
     .readout_out_data    (readout_link_data[0]),
-    .readout_fetch       (readout_fetch[0]),
+    .readout_fetch       (tile_readout_fetch[0]),
     .readout_flushed     (readout_flushed[0]),
     .tile_ready          (tile_ready[0]),
     .store_chip_enable   (store_chip_enable[0]),
@@ -430,7 +444,7 @@ module kitale_ice (
     .readout_in_data     (readout_link_data[2]),
     .readout_out_valid   (readout_link_valid[1]),
     .readout_out_data    (readout_link_data[1]),
-    .readout_fetch       (readout_fetch[1]),
+    .readout_fetch       (tile_readout_fetch[1]),
     .readout_flushed     (readout_flushed[1]),
     .tile_ready          (tile_ready[1]),
     .store_chip_enable   (store_chip_enable[1]),
@@ -474,7 +488,7 @@ module kitale_ice (
     .readout_in_data     (readout_link_data[3]),
     .readout_out_valid   (readout_link_valid[2]),
     .readout_out_data    (readout_link_data[2]),
-    .readout_fetch       (readout_fetch[2]),
+    .readout_fetch       (tile_readout_fetch[2]),
     .readout_flushed     (readout_flushed[2]),
     .tile_ready          (tile_ready[2]),
     .store_chip_enable   (store_chip_enable[2]),
@@ -518,7 +532,7 @@ module kitale_ice (
     .readout_in_data     (readout_link_data[4]),
     .readout_out_valid   (readout_link_valid[3]),
     .readout_out_data    (readout_link_data[3]),
-    .readout_fetch       (readout_fetch[3]),
+    .readout_fetch       (tile_readout_fetch[3]),
     .readout_flushed     (readout_flushed[3]),
     .tile_ready          (tile_ready[3]),
     .store_chip_enable   (store_chip_enable[3]),
@@ -562,7 +576,7 @@ module kitale_ice (
     .readout_in_data     (readout_link_data[5]),
     .readout_out_valid   (readout_link_valid[4]),
     .readout_out_data    (readout_link_data[4]),
-    .readout_fetch       (readout_fetch[4]),
+    .readout_fetch       (tile_readout_fetch[4]),
     .readout_flushed     (readout_flushed[4]),
     .tile_ready          (tile_ready[4]),
     .store_chip_enable   (store_chip_enable[4]),
@@ -606,7 +620,7 @@ module kitale_ice (
     .readout_in_data     (readout_link_data[6]),
     .readout_out_valid   (readout_link_valid[5]),
     .readout_out_data    (readout_link_data[5]),
-    .readout_fetch       (readout_fetch[5]),
+    .readout_fetch       (tile_readout_fetch[5]),
     .readout_flushed     (readout_flushed[5]),
     .tile_ready          (tile_ready[5]),
     .store_chip_enable   (store_chip_enable[5]),
@@ -650,7 +664,7 @@ module kitale_ice (
     .readout_in_data     (readout_link_data[7]),
     .readout_out_valid   (readout_link_valid[6]),
     .readout_out_data    (readout_link_data[6]),
-    .readout_fetch       (readout_fetch[6]),
+    .readout_fetch       (tile_readout_fetch[6]),
     .readout_flushed     (readout_flushed[6]),
     .tile_ready          (tile_ready[6]),
     .store_chip_enable   (store_chip_enable[6]),
@@ -694,7 +708,7 @@ module kitale_ice (
     .readout_in_data     (readout_link_data[8]),
     .readout_out_valid   (readout_link_valid[7]),
     .readout_out_data    (readout_link_data[7]),
-    .readout_fetch       (readout_fetch[7]),
+    .readout_fetch       (tile_readout_fetch[7]),
     .readout_flushed     (readout_flushed[7]),
     .tile_ready          (tile_ready[7]),
     .store_chip_enable   (store_chip_enable[7]),

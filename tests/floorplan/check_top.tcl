@@ -539,9 +539,9 @@ puts [format "NOTE top cells: %d, cell area %.1f um2" $cells $cell_area]
 
 # Each chain is traced from its scan input through buffers to the next
 # SI, tile scan input or lock-up latch, and must reach its own scan
-# output. It holds exactly one tile chain, its registers run core_clock
-# first and ring_clock last, a lock-up latch on core_clock stands at the
-# one change of clock, and a synchronizer's first stage is followed by its
+# output. It holds exactly one tile chain, a lock-up latch on the
+# launching clock stands at every change of clock, the last register is
+# on core_clock, and a synchronizer's first stage is followed by its
 # second. Every scan flop lies on one chain.
 proc clock_root {iterm} {
     set net [$iterm getNet]
@@ -640,8 +640,8 @@ if {!$scan_flops && !([info exists ::env(TOP_CHECK_SCAN)] && $::env(TOP_CHECK_SC
             }
             if {$kind eq "latch"} {
                 incr latches
-                if {[clock_root [$item findITerm CLK]] ne "core_clock"} {
-                    lappend problems "chain $chain: lock-up latch [$item getName] is not on core_clock"
+                if {[clock_root [$item findITerm CLK]] ne $clock} {
+                    lappend problems "chain $chain: lock-up latch [$item getName] is not on $clock, which launches into it"
                 }
                 set latch_pending 1
                 set net [[$item findITerm Q] getNet]
@@ -650,8 +650,8 @@ if {!$scan_flops && !([info exists ::env(TOP_CHECK_SCAN)] && $::env(TOP_CHECK_SC
             set name       [$item getName]
             set flop_clock [clock_root [$item findITerm CLK]]
             if {$flop_clock ne $clock} {
-                if {$clock eq "core_clock" && $flop_clock eq "ring_clock" && [info exists latch_pending]} {
-                    set clock ring_clock
+                if {[info exists latch_pending]} {
+                    set clock $flop_clock
                 } else {
                     lappend problems "chain $chain: $name on $flop_clock follows $clock without a lock-up latch"
                     set clock $flop_clock
@@ -680,7 +680,10 @@ if {!$scan_flops && !([info exists ::env(TOP_CHECK_SCAN)] && $::env(TOP_CHECK_SC
         if {[regexp {_sync\.stage_1\$} $previous]} {
             lappend problems "chain $chain ends on the synchronizer first stage $previous"
         }
-        puts [format "NOTE scan chain %2d: %-17s %3d flops, %d lock-up latch, last %s" \
+        if {$clock ne "core_clock"} {
+            lappend problems "chain $chain ends on $clock, so scan_out\[$chain\] is launched by it"
+        }
+        puts [format "NOTE scan chain %2d: %-17s %3d flops, %d lock-up latches, last %s" \
             $chain [join $passed_tiles ,] $flops $latches $previous]
     }
     for {set tile 0} {$tile < 8} {incr tile} {
