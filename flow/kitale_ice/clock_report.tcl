@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/kitale_ice/backend.tcl
+source flow/kitale_ice/slvt.tcl
 source flow/kitale_ice/clock_taps.tcl
 
 set corner   $::env(TOP_CLOCK_CORNER)
@@ -10,6 +11,9 @@ set database $::env(TOP_CLOCK_DB)
 
 read_db $database
 read_corner_views [list $corner]
+if {[slvt_library_loaded]} {
+    read_slvt_views [list $corner]
+}
 set_kit_parasitics
 set ::clock_tree_built 1
 read_sdc constraints/kitale_ice/func.sdc

@@ -3,9 +3,11 @@
 # ----------------------------------------------------------------------------
 
 source flow/kitale_ice/backend.tcl
+source flow/kitale_ice/slvt.tcl
 
-read_db $top_build/5_2_route.odb
+read_db $top_build/5_3_eco.odb
 read_corner_views {slow fast}
+read_slvt_views {slow fast}
 set_kit_parasitics
 set reports $top_build/reports
 
@@ -14,8 +16,10 @@ set reports $top_build/reports
 # ----------------------------------------------------------------------------
 
 # Fill cells carry only the rails, so they go in after routing without
-# touching a wire. Decap cells are left out for the same reason.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# touching a wire. Decap cells are left out for the same reason. Each
+# flavour brings its own fill, since gaps next to SLVT cells need the SLVT
+# implant.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

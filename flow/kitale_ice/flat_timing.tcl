@@ -258,14 +258,24 @@ proc in_tile {object} {
     return [expr {[lindex [split [get_full_name $object] /] 0] in $::tile_names}]
 }
 
+# Port budgets count from the mean clock arrival of every register, which
+# flat is mostly the tiles' registers, so failing port paths are counted
+# apart from the rest.
 set fields {}
 foreach {check delay} {setup max hold min} {
     set inside 0
+    set ports  0
     set ends [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
     foreach end $ends {
-        incr inside [in_tile [[$end path] pin]]
+        set path  [$end path]
+        set start [[$path start_path] pin]
+        if {[in_tile [$path pin]]} {
+            incr inside
+        } elseif {[$start is_top_level_port] || [[$path pin] is_top_level_port]} {
+            incr ports
+        }
     }
-    lappend fields "$check [expr {[llength $ends] - $inside}] at the top and $inside in tiles"
+    lappend fields "$check [expr {[llength $ends] - $inside}] at the top ($ports of them port paths) and $inside in tiles"
 }
 puts "FLAT $corner failing endpoints: [join $fields {, }]"
 

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/kitale_ice/backend.tcl
+source flow/kitale_ice/slvt.tcl
 
 # One corner a session, so that each model keeps its own clock-to-output.
 set corner   $::env(TOP_VIEW_CORNER)
@@ -11,6 +12,9 @@ set spef     $top_build/6_final.spef
 
 read_db $database
 read_corner_views [list $corner]
+if {[slvt_library_loaded]} {
+    read_slvt_views [list $corner]
+}
 
 # ----------------------------------------------------------------------------
 # Abstract

@@ -129,15 +129,20 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/kitale_ice/detail_rout
 # Final database, netlist and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb flow/kitale_ice/finish.tcl $(TOP_SDC) $(TOP_BACKEND)
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/kitale_ice/eco.tcl flow/kitale_ice/slvt.tcl $(TOP_SDC) $(TOP_BACKEND)
+	$(call top_stage,eco,5_3_eco)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb flow/kitale_ice/finish.tcl flow/kitale_ice/slvt.tcl $(TOP_SDC) $(TOP_BACKEND)
 	$(call top_stage,finish,6_final)
 
 TOP_LEFS   = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
              $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
              $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
              $(PROJECT_ROOT)/$(TILE_ABSTRACT)
 TILE_GDS   = build/kitale_tile/6_final.gds
-TOP_GDS_IN = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(wildcard $(TILE_GDS))
+TOP_GDS_IN = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+             $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(wildcard $(TILE_GDS))
 
 # KLayout finds the LEFs of its technology file relative to the DEF, and
 # streams a GDS without vias, warning only, where they are not found. The
@@ -147,7 +152,7 @@ TOP_GDS_IN = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(wil
 #
 # KLayout also reads every LEF beside the DEF by default, and the interim
 # tile abstract there would define the tile twice, so that is turned off.
-$(TOP_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+$(TOP_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt flow/kitale_ice/top.mk
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
 	sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $@

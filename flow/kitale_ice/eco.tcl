@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : kitale_ice setup repair on the routed top by SLVT swaps
+# ----------------------------------------------------------------------------
+
+source flow/kitale_ice/backend.tcl
+source flow/kitale_ice/slvt.tcl
+
+read_db $top_build/5_2_route.odb
+read_lef $slvt_lef
+read_corner_views {slow fast}
+read_slvt_views {slow fast}
+set ::clock_tree_built 1
+read_stage_constraints
+set_kit_parasitics
+set reports $top_build/reports
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $top_build/5_3_eco.spef
+read_spef $top_build/5_3_eco.spef
+timing_summary "extracted, before the swaps"
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+# Paths that still miss setup with extracted parasitics get the SLVT twins
+# of their data-path cells, worst path first. The twin has the same
+# footprint and pins, so no wire moves. It is faster at every corner, so a
+# cell is swapped only where its output keeps 20 ps of hold slack.
+proc swap_to_slvt {name} {
+    set cell [get_cells $name]
+    if {![regsub {_ASAP7_75t_L$} [get_property $cell ref_name] {_ASAP7_75t_SL} twin]} {
+        return 0
+    }
+    replace_cell $cell $twin
+    return 1
+}
+
+set setup_margin 5.0
+set hold_keep    20.0
+set swapped      0
+for {set round 1} {$round <= 8} {incr round} {
+    if {[sta::worst_slack -corner slow -max] >= $setup_margin} {
+        break
+    }
+    set file $reports/5_3_setup_round$round.txt
+    report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $setup_margin -digits 1 > $file
+    set report [open $file]
+    set cells {}
+    foreach line [split [read $report] "\n"] {
+        if {![regexp {[v^] (\S+)/(\S+) \((\S+)\)$} $line -> name pin master]} {
+            continue
+        }
+        if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] || $master in {kitale_tile fakeram_256x128}} {
+            continue
+        }
+        set output [get_pins -quiet $name/$pin]
+        if {$output ne "" && [get_property $output slack_min] > $hold_keep} {
+            lappend cells $name
+        }
+    }
+    close $report
+    set count 0
+    foreach name [lsort -unique $cells] {
+        incr count [swap_to_slvt $name]
+    }
+    incr swapped $count
+    puts [format "eco: round %d, worst %.1f ps, %d cells swapped" $round [sta::worst_slack -corner slow -max] $count]
+    if {!$count} {
+        break
+    }
+}
+puts "eco: $swapped data-path cells swapped to SLVT"
+timing_summary "after the swaps"
+
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_3_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/5_3_hold_fast.txt
+
+write_db $top_build/5_3_eco.odb
