@@ -43,6 +43,9 @@ proc upstream_buffers {iterm pattern} {
 proc remove_driving_buffer {iterm buffer} {
     set output [[$buffer findITerm Y] getNet]
     set input  [[$buffer findITerm A] getNet]
+    if {[$iterm getNet] ne $output} {
+        error "clock: [$buffer getName] does not drive [[$iterm getInst] getName]"
+    }
     if {[llength [$output getITerms]] != 2} {
         error "clock: [$buffer getName] drives more than [[$iterm getInst] getName]"
     }
@@ -150,12 +153,15 @@ proc rebalance_clocks {lead register_offset} {
             set drivers [expr {[driver_register_arrival $inst fast] + $root_delta}]
         }
         set arrival [inst_pin_arrival $inst clk fast]
+        # The delay and pad buffers between the tap and the pin, nearest
+        # first, so that each one taken away drives the pin at that moment
         set chain   [upstream_buffers $pin ${label}_clock_*]
         set delays  {}
         foreach buffer $chain {
-            if {[string match *delay* [$buffer getName]]} {
-                lappend delays $buffer
+            if {![regexp {_(delay|pad)_} [$buffer getName]]} {
+                break
             }
+            lappend delays $buffer
         }
         set step  [chain_step $delays fast 16.0]
         set moves [expr {int(floor(($drivers - $lead - $arrival) / $step + 0.5))}]

@@ -260,11 +260,12 @@ proc in_tile {object} {
 
 # Port budgets count from the mean clock arrival of every register, which
 # flat is mostly the tiles' registers, so failing port paths are counted
-# apart from the rest.
+# apart from the rest, as are scan inputs, which func mode does not select.
 set fields {}
 foreach {check delay} {setup max hold min} {
     set inside 0
     set ports  0
+    set scan   0
     set ends [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
     foreach end $ends {
         set path  [$end path]
@@ -273,9 +274,11 @@ foreach {check delay} {setup max hold min} {
             incr inside
         } elseif {[$start is_top_level_port] || [[$path pin] is_top_level_port]} {
             incr ports
+        } elseif {[[$path pin] port_name] eq "SI"} {
+            incr scan
         }
     }
-    lappend fields "$check [expr {[llength $ends] - $inside}] at the top ($ports of them port paths) and $inside in tiles"
+    lappend fields "$check [expr {[llength $ends] - $inside}] at the top ($ports of them port paths, $scan scan inputs) and $inside in tiles"
 }
 puts "FLAT $corner failing endpoints: [join $fields {, }]"
 

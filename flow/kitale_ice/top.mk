@@ -116,7 +116,7 @@ $(TOP_BUILD)/3_3_scan.odb: $(TOP_BUILD)/3_2_place.odb flow/kitale_ice/scan.tcl f
 
 # The tree is balanced to the insertion delay in the tile's slow view.
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_scan.odb flow/kitale_ice/cts.tcl flow/kitale_ice/clock_taps.tcl \
-                        $(TILE_SLOW_LIB) $(TOP_SDC) $(TOP_BACKEND)
+                        flow/kitale_ice/clock_rebalance.tcl $(TILE_SLOW_LIB) $(TOP_SDC) $(TOP_BACKEND)
 	$(call top_stage,cts,4_cts)
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/kitale_ice/global_route.tcl flow/kitale_ice/clock_rebalance.tcl flow/kitale_ice/clock_taps.tcl $(TOP_SDC) $(TOP_BACKEND)
@@ -152,6 +152,10 @@ TOP_GDS_IN = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
 #
 # KLayout also reads every LEF beside the DEF by default, and the interim
 # tile abstract there would define the tile twice, so that is turned off.
+# Any other warning fails the stream. KLayout's note that it joined a
+# routed path because of short end segments is one of them: on run R8 the
+# joined path lost an M2 wire that the sign-off command's LVS then found
+# missing from the GDS.
 $(TOP_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt flow/kitale_ice/top.mk
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
