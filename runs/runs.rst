@@ -27,6 +27,11 @@ R6    4091b1b      kitale_tile routed, GDS       +32.4       0           +5.8 (F
 S6    4091b1b      kitale_tile sign-off PASS     +32.4       n/a         +7.3 (FF)  n/a       n/a    8,193       r4_r5_tile_route.rst
 R7    4091b1b      kitale_ice  routed, GDS       -109.7      -262.6      +5.1 (FF)  0         0      n/a         r2_top_route.rst
 F2    4091b1b      both        flat timing       -223.4      -12,047.7   +5.7 (FF)  n/a       n/a    n/a         f2_flat_r7.rst
+S6b   c460665+     kitale_tile sign-off PASS     +32.4       n/a         +7.3 (FF)  n/a       n/a    8,193       r8_r9_top_route.rst
+R8a   see record   kitale_ice  global route      -105.8 (GR) n/a         +3.8 (FF)  0         n/a    n/a         r8_r9_top_route.rst
+R8    62ed663      kitale_ice  routed, ECO, GDS  +26.9       0           +5.9 (FF)  0         0      n/a         r8_r9_top_route.rst
+F3    62ed663      both        flat timing       -109.0      -9,079.7    +7.3 (FF)  n/a       n/a    n/a         r8_r9_top_route.rst
+R9    b8fc99e      kitale_ice  routed, ECO, GDS  +28.7       0           +5.5 (FF)  0         0      n/a         r8_r9_top_route.rst
 ====  ===========  ==========  ================  ==========  ==========  =========  ========  =====  ==========  ==================
 
 RTL freeze
@@ -35,3 +40,9 @@ RTL freeze
 RTL freeze is declared at commit 81bab48, the last commit that changed rtl/. Coverage joined CI
 with it (the sign-off command's coverage check in both levels' CI runs: top 99.3% of lines and
 99.0% of branches, tile 99.3% and 99.1%, against 90%). Tile R6 and top R7 were built from that RTL.
+
+One RTL change followed the freeze, with its reason from a report: run R7's extracted timing
+missed by 109.7 ps from the readout request port through the readout control to tile 4's fetch
+pin, so each tile's fetch strobe passes one more register in the channel (commit 7f04b1f). The stage
+has no reset. The tiles' RTL is unchanged; the bench passes 13/13
+with the same figures, and coverage stays in CI.

@@ -77,16 +77,11 @@ set_output_delay {*}$ring_outside -min 0           $ring_outputs
 # ----------------------------------------------------------------------------
 
 # Shift holds scan_enable high, so every scan flip-flop takes SI and none
-# captures its D input. The functional paths between the two clocks end
-# on D (the synchronizers' first stages and the held configuration and
-# status words), and in this mode ring_clock reaches its registers about
-# 840 ps before core_clock reaches the top's. Their hold checks are
-# dropped. The chain links between the clocks end on SI behind a lock-up
-# latch and keep every check.
-# Before the scan swap there are no scan flip-flops, and no exception.
-set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
-if {[llength $scan_flops]} {
-    set scan_data_pins [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
-    set_false_path -hold -from [get_clocks ring_clock] -through $scan_data_pins -to [get_clocks core_clock]
-    set_false_path -hold -from [get_clocks core_clock] -through $scan_data_pins -to [get_clocks ring_clock]
-}
+# captures its D input. In this mode ring_clock reaches its registers
+# about 840 ps before core_clock reaches the top's, so the functional
+# ring-to-compute paths into the crossing's first synchronizer stages and
+# held configuration registers, which end on D, miss hold. Their hold
+# checks are dropped. The chain links between the clocks end on SI behind
+# a lock-up latch and keep every check.
+set_false_path -hold -from [get_clocks ring_clock] \
+    -to [get_pins {u_crossing.applied_*/D u_crossing.u_*_sync.stage_1*/D}]

@@ -14,10 +14,11 @@ read_stage_constraints
 set_kit_parasitics
 set reports $top_build/reports
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $top_build/5_3_eco.spef
-read_spef $top_build/5_3_eco.spef
+# The routed top's own extraction, from a session of its own, since an
+# extraction here would drop the router's patches from the database that
+# this stage writes. A swap keeps every pin and wire, so the parasitics
+# still hold after it.
+read_spef $top_build/5_2_route.spef
 timing_summary "extracted, before the swaps"
 
 # ----------------------------------------------------------------------------

@@ -129,7 +129,11 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/kitale_ice/detail_rout
 # Final database, netlist and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/kitale_ice/eco.tcl flow/kitale_ice/slvt.tcl $(TOP_SDC) $(TOP_BACKEND)
+$(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/kitale_ice/extract.tcl $(TOP_BACKEND)
+	$(call top_stage,extract,5_2_extract)
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/kitale_ice/eco.tcl \
+                          flow/kitale_ice/slvt.tcl $(TOP_SDC) $(TOP_BACKEND)
 	$(call top_stage,eco,5_3_eco)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb flow/kitale_ice/finish.tcl flow/kitale_ice/slvt.tcl $(TOP_SDC) $(TOP_BACKEND)

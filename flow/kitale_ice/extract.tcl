@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------------
+# extract.tcl : kitale_ice parasitics of the routed top for the ECO
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the database in memory, so
+# this session writes the SPEF alone and the ECO stage reads it beside the
+# untouched database.
+source flow/kitale_ice/backend.tcl
+
+read_db $top_build/5_2_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $top_build/5_2_route.spef
