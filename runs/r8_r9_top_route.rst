@@ -118,8 +118,8 @@ misses end on SI pins of the readout buffer behind the tiles' scan outputs, whic
 not select; the top's own timing, with the tile's Liberty, meets them. Two tile-to-tile paths
 from tile 4 into tile 3 miss by up to 6.9 ps; with the tile's Liberty they meet. FF passes.
 
-R9: the run of record, from global route at commit b8fc99e
-==========================================================
+R9: the run of record, from global route at commits b8fc99e and 75e5120
+=========================================================================
 
 R9 took R8's database after the tree stage (its 4_cts.odb, made by the flow of 7f04b1f, which
 the later commits do not change there) and ran global route, detailed route, the ECO, finish and
@@ -135,7 +135,26 @@ extracted, before the ECO              -32.1 ps      +14.1 / +5.5 ps
 extracted, after 67 SLVT swaps         +28.7 ps      +14.1 / +5.5 ps
 =====================================  ============  ==================  ========  =====
 
-The GDS stream gave no warning beyond the expected ones. Own checks on R9:
+The GDS stream gave no warning beyond the expected ones. The sign-off command's first whole run on
+R9 passed slack in both modes at every corner, clocks, crossings, gatesim, lvs and the other
+function and netlist checks, and failed three:
+
+::
+
+    FAIL  routing      5 of 17 items passed: rules/Min_Area/M2: 11447 ... (and spacing rules on M2 to M6)
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+    FAIL  exceptions   2 of 3 items passed: 2 of 12 exceptions match no path in any mode:
+                       set_false_path at constraints/kitale_ice/scan_shift.sdc:90, :91
+    FAIL  ir           0 of 2 items passed: drop/VSS 2.5011 % (at most 1.7), 17.5 mV at u_tile_3;
+                       drop/VDD 2.4071 % (at most 1.7), 16.8 mV at u_tile_0
+
+The ECO stage had extracted the routed database in memory and then written it, which dropped the
+router's patches. Extraction now has a session of its own that writes only the SPEF, and the ECO
+reads it beside the untouched database (commit 75e5120). The shift-mode exception now names its
+11 endpoints. The stages from extraction on were run again at that commit (the same 67 swaps and
+the same extracted figures); R9 below means that database. The IR drop is a property of the top's
+grid over the tiles and stays open. The own checks below were run on the first finish of R9, whose
+netlist, cells and placement the second one equals (only the router's patches differ):
 
 ::
 
@@ -174,3 +193,25 @@ The bench change of commit c460665 changes the tile's sign-off inputs, so the ti
 repeated on R6 (`signoff run signoff/kitale_tile.toml -j 6 --record`): SIGNOFF PASS kitale_tile,
 26 checks, gatesim 18 of 18, mutants passed, IR and power as in S6 (28.2 mW), and
 runs/signoff.csv rewritten from it.
+
+Sign-off run S9 on R9
+=====================
+
+`signoff run signoff/kitale_ice.toml -j 6 --record` on R9 at commit 75e5120. When this record was
+written, after 2,799 s, it had reported:
+
+::
+
+    PASS  lock, size, structure, design, coverage, equiv, bench, rtl, crossings, gatesim (18 of 18)
+    PASS  mutants      2 of 2 items passed, 782 s
+    PASS  lvs          7 of 7 items passed, 1044 s
+    PASS  grid, placement, macros
+    PASS  routing      6 of 6 items passed, 2417 s
+    PASS  parasitics, electrical, corners
+    PASS  slack        48 of 48 items passed, 2552 s
+    PASS  power        4 of 4 items passed, 2645 s
+    PASS  exceptions, clocks, constrained, sdc
+
+ir and drc were still running. The grid is the one of the first run on R9, whose ir check failed
+(2.41% VDD, 2.50% VSS), so ir is expected to fail again; drc has not reported on any top run so
+far. No verdict of this run is recorded here, and runs/signoff.csv still holds the tile's rows.

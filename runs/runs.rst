@@ -31,7 +31,8 @@ S6b   c460665+     kitale_tile sign-off PASS     +32.4       n/a         +7.3 (F
 R8a   see record   kitale_ice  global route      -105.8 (GR) n/a         +3.8 (FF)  0         n/a    n/a         r8_r9_top_route.rst
 R8    62ed663      kitale_ice  routed, ECO, GDS  +26.9       0           +5.9 (FF)  0         0      n/a         r8_r9_top_route.rst
 F3    62ed663      both        flat timing       -109.0      -9,079.7    +7.3 (FF)  n/a       n/a    n/a         r8_r9_top_route.rst
-R9    b8fc99e      kitale_ice  routed, ECO, GDS  +28.7       0           +5.5 (FF)  0         0      n/a         r8_r9_top_route.rst
+R9    75e5120      kitale_ice  routed, ECO, GDS  +28.7       0           +5.5 (FF)  0         0      n/a         r8_r9_top_route.rst
+S9    75e5120      kitale_ice  sign-off, partial +28.7      n/a         +5.5 (FF)  n/a       n/a    n/a         r8_r9_top_route.rst
 ====  ===========  ==========  ================  ==========  ==========  =========  ========  =====  ==========  ==================
 
 RTL freeze

@@ -8,22 +8,27 @@ of one hardened tile (kitale_tile). The top level (kitale_ice) holds the snapsho
 sequencer, the factor readout, the configuration ring and ten fakeram_256x128 SRAMs. The target is
 ASAP7.
 
-![placed top level of run R7: west column with the snapshot buffers and top logic, eight tiles with their factor stores](runs/images/kitale_ice_placed.png)
+![placed top level of run R9: west column with the snapshot buffers and top logic, eight tiles with their factor stores](runs/images/kitale_ice_placed.png)
 
-The routed layouts of run R7 (top) and run R6 (tile) are in runs/images.
+The routed layouts of run R9 (top) and run R6 (tile) are in runs/images.
 
 The design is **not signed off**. The tile (kitale_tile, run R6) is **signed off**: the sign-off
-command's whole run passes every check (SIGNOFF PASS, 26 checks). The top (kitale_ice, run R7) is
-routed to GDS at full size with the tile of R6 and misses setup by 109.7 ps at four endpoints
-around tile 4; its whole sign-off run was still going when these figures were written, and has
-failed crossings and left gatesim open so far. Both runs were made from commit 4091b1b, whose RTL
-and flow are those of the current commit; the figures come from those runs (runs/runs.rst).
+command's whole run passes every check (SIGNOFF PASS, 26 checks), last run at commit c460665 on
+the current bench (S6b). The top (kitale_ice, run R9, flow of commit 75e5120) is routed to GDS at
+full size with the tile of R6, after an ECO stage that swapped 67 cells to SLVT. In the sign-off
+command's whole run on R9 at commit 75e5120, slack passes in both modes at every corner (48 of 48
+items), as do routing, lvs, clocks, exceptions, sdc, crossings, gatesim, equiv, rtl, bench,
+mutants, coverage, structure, grid, power and electrical. IR drop failed in the first run on the
+same grid (2.41% VDD, 2.50% VSS against 1.7%); ir and drc had not reported in this run when this
+was written, so the run has no verdict here. The project's own top clock report and flat
+timing at SS also fail. Every open item is in signoff/pending with its figure. The figures come
+from the runs in runs/runs.rst; the flow and RTL of the current commit are those of R9.
 
-RTL freeze is declared at commit 81bab48, the last change to rtl/. From there on an RTL change
-needs a reason from a report, a review or a failing test. At freeze the tile measures 7,443 um2 of
-cells at floorplan (56,459 cells synthesized, 6,948.6 um2 before the scan swap), which at the 58%
-starting utilization gives a tile of 82.512 x 164.160 um (57.2%), and a die of 542.592 x 360.720 um
-(1.50:1).
+RTL freeze is declared at commit 81bab48. One RTL change followed it, with its reason from run
+R7's timing report: each tile's fetch strobe passes one more register in the channel (commit
+7f04b1f). At freeze the tile measures 7,443 um2 of cells at floorplan (56,459 cells synthesized,
+6,948.6 um2 before the scan swap), which at the 58% starting utilization gives a tile of
+82.512 x 164.160 um (57.2%), and a die of 542.592 x 360.720 um (1.50:1).
 
 ## Targets and results
 
@@ -31,19 +36,19 @@ starting utilization gives a tile of 82.512 x 164.160 um (57.2%), and a die of 5
 |---|---|---|---|
 | Tile setup, SS, extracted | 941 ps, WNS >= 0 | +32.4 ps | R6 (sign-off run S6) |
 | Tile hold, SS and FF | >= 0 | +30.3 ps, +7.3 ps (sign-off) | R6 |
-| Top setup, SS, extracted | WNS >= 0 | -109.7 ps, 4 endpoints (open) | R7 |
-| Top hold, SS and FF | >= 0 | +28.5 ps, +5.1 ps (flow's extracted report) | R7 |
+| Top setup, SS, extracted | WNS >= 0 | +28.7 ps (flow's report, after the ECO) | R9 |
+| Top hold, SS and FF | >= 0 | +14.1 ps, +5.5 ps (flow's extracted report) | R9 |
 | Snapshot interval | at most 21 cycles | 21 | bench in CI |
 | Sustained rate | at least 49.2 M/s | 50.6 M/s at 941 ps | bench in CI |
 | Group switch cost | at most 21 cycles | 21 | bench in CI |
 | Diagonal recursion | at most 20 cycles | 20 (tile assertion holds it) | B1 |
 | Tile size | about 25,000 cells (estimate) | 56,459 synthesized, 64,247 routed | R6 |
 | Tile outline, 58% start | about 60 x 120 um (estimate) | 82.5 x 164.2 um, 57.2% | R6 |
-| Die outline | about 3:2 | 542.6 x 360.7 um | R7 |
+| Die outline | about 3:2 | 542.6 x 360.7 um | R9 |
 | Slice sites | within 1 um | 3,843 registers, worst 0.000 um (routed) | R6 |
-| SLVT share | at most 32% of cells | tile 0.15% (94 of 64,247), top 0% | R6, R7 |
+| SLVT share | at most 32% of cells | tile 0.15% (94 of 64,247), top 0.58% (67 of 11,478) | R6, R9 |
 | Tile IR drop | 0.3% | 0.177% (1.24 mV) at 28.2 mW | S6 |
-| Top IR drop | 1.7% | not reported yet | |
+| Top IR drop | 1.7% | 2.41% VDD, 2.50% VSS (fails) at 281 mW | R9 |
 | Readouts bit-exact with the model | every word | every word of every bench run | bench in CI |
 | Coverage | 90% lines and branches | top 99.3% / 99.0%, tile 99.3% / 99.1% | CI |
 | Mutants | 26 of 30, 14 of 20 | top 28/30, 18/20; tile 26/30, 19/20 | CI |
@@ -54,14 +59,15 @@ starting utilization gives a tile of 82.512 x 164.160 um (57.2%), and a die of 5
 |---|---|
 | Specification, interface, integration notes, design review | written (doc/) |
 | Reference model and its accuracy test | passes (model/test_model.py) |
-| RTL and testbench, both levels | frozen at 81bab48; every bench run passes at both levels |
-| Tile: scan, clock tree, routing, GDS, views, sign-off | signed off (R6); own clock report fails its 60 ps tree-pin bar (68.5 ps) |
+| RTL and testbench, both levels | frozen at 81bab48, one change since (7f04b1f); every bench run passes at both levels |
+| Tile: scan, clock tree, routing, GDS, views, sign-off | signed off (R6, S6b); own clock report fails its 60 ps tree-pin bar (68.5 ps) |
 | Tile scan shift, routed slice check | pass on R6 |
-| Top: scan, clock tree, routing, GDS | done (R7); setup -109.7 ps open, causes in runs/r2_top_route.rst |
-| Top sign-off | whole run on R7 not finished when written; crossings fails, gatesim open |
-| Flat timing (F2) | fails at SS: WNS -223.4 ps; FF passes |
-| Top clock report | fails: 182.6 ps clock-pin slew at typical, 216.4 ps skew |
-| Top scan shift | passed on R1; not run on R7 |
+| Top: scan, clock tree, routing, ECO, GDS | done (R9), runs/r8_r9_top_route.rst |
+| Top sign-off | R9: every check reported passes; ir fails (2.41% / 2.50% against 1.7%, first run on R9); drc not reported yet |
+| Top scan shift (16 chains, clocks 1 ns apart both ways), routed floorplan check | pass on R9 |
+| Flat timing (F4, R6 with R9) | fails at SS: WNS -109.0 ps, 547 of 554 failing endpoints are port paths; FF passes |
+| Top clock report | fails: 177.5 ps tree-pin slew at typical on the trunk; register skew 100.0 ps at SS |
+| Tile timing view | its clock insertion (245 ps at SS, midway between 209.9 and 280.3) lies about 70 ps under the tile's own clock report (315.8 ps mean), which flat timing confirms; not yet corrected |
 | RTL freeze | declared at 81bab48 |
 
 Every open item stands in signoff/pending with its figure, including the project's own scripts
