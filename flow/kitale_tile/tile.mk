@@ -138,7 +138,7 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/klayout.lyt
 define tile_views
 	@mkdir -p $(TILE_BUILD)/logs
 	for corner in slow typical fast; do \
-	  TILE_VIEW_CORNER=$$corner TILE_VIEW_DB=$(1) $(TILE_ROUTE_ENV) $(OPENROAD_RUN) flow/kitale_tile/views.tcl \
+	  TILE_VIEW_CORNER=$$corner TILE_VIEW_DB=$(1) TILE_VIEW_SPEF=$(TILE_BUILD)/6_final.spef $(TILE_ROUTE_ENV) $(OPENROAD_RUN) flow/kitale_tile/views.tcl \
 	    > $(TILE_BUILD)/logs/views_$$corner.log 2>&1 \
 	    || { tail -n 30 $(TILE_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done

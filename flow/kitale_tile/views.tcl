@@ -60,9 +60,26 @@ unset_case_analysis [get_ports scan_enable]
 # Parasitics and model
 # ----------------------------------------------------------------------------
 
+# extract_parasitics alone does not annotate the timer: the views of run R6
+# were written with pin loads only, and their clock tree path (210 to 280 ps
+# at SS) lay about 57 ps under the extracted tree's. A routed tile's views
+# therefore read the SPEF that the finish stage extracted from the same
+# database, as flat timing and sign-off do.
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  # A SPEF older than the database, or any name in it that the reader
+  # cannot match, stops the run.
+  set spef $::env(TILE_VIEW_SPEF)
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
+    error "views: $spef is missing or older than $database"
+  }
+  sta::redirect_string_begin
+  read_spef $spef
+  set messages [sta::redirect_string_end]
+  set mismatches [lsearch -all -inline -nocase [split $messages "\n"] *warning*]
+  if {[llength $mismatches]} {
+    puts [join [lrange $mismatches 0 9] "\n"]
+    error "views: [llength $mismatches] names in $spef do not match $database"
+  }
 } else {
   estimate_parasitics -placement
 }
