@@ -30,8 +30,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 9.2   -pitch 21.6 -offset 4.0
+# M7 takes no wider strap than 0.544 um, so M7 and M8 come twice as dense as
+# on run R9, whose drop analysis read 2.41% with straps every 10.8 um on M7
+# and 21.6 um on M8; with half their resistance the same analysis read 1.89%.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 10.0 \
     -extend_to_boundary
 
@@ -49,9 +52,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macros
 # ----------------------------------------------------------------------------
 
-# Tiles bring their supply up to M6 stripes, which the M7 straps cross.
+# Tiles bring their supply up to M6 stripes across their whole width, which
+# the tile grid's own M7 straps cross. The drop analysis feeds a block's
+# current into the middle of each of its pin shapes, so one VDD and one VSS
+# strap run 0.328 um either side of the tile's centre line, and further
+# pairs every 5.4 um. On run R9, with the core's M7 every 10.8 um and no
+# strap near that line, the tiles' pins read about 6 mV under the cells
+# around them. The offset places the pair on the centre line in both
+# orientations (checked on the floorplan of R9 at 2.856, 3.128 and 3.4 um).
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells kitale_tile -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.112 -pitch 5.4 -offset 3.128
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8}
 
 # The SRAMs' supply pins are M4 stripes across the macro, which the M5
 # straps cross.
