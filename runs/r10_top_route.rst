@@ -126,9 +126,57 @@ tiles_flushed now pass at SS. Two classes remain:
   pin: the top's last wire buffer (BUFx24) drives 37 fF of wire to the pin, whose slew is 205 ps,
   and the tile's first buffer behind the pin then takes 134 ps flat. The tile's Liberty gives its
   input constraints as scalars, timed at a sharp edge, so the top's timing does not see the slow
-  edge. A slew bound at the tiles' input pins in the top's repair is the next fix.
+  edge. A slew bound at the tiles' input pins in the top's repair is the next fix. A check
+  session on R10 at SS (extracted) counts 1,035 of the tiles' 3,373 data input pins above 60 ps of
+  slew, 394 above 100 ps, 31 above 150 ps and 9 above 200 ps; the worst is test_mode at tile 4,
+  1,616 ps, a static pin that func mode holds by case analysis. Neither the tile's Liberty nor
+  the top's SDC sets a slew limit on those pins, so the sign-off command's electrical check
+  passes them.
 - Six hold misses at FF, all port paths: core_reset_n into the reset synchronizer's first stage
   (removal, -9.7 ps) and readout_ready into two readout buffer words (-2.9 and -2.8 ps). Flat, the
   ports' budgets count from a register near the mean of all registers (u_tile_5, 566.3 ps at FF),
   55 ps before the top's own mean (620.8 ps), from which the top's constraints and the sign-off
   command count them.
+
+Sign-off run S10 on R10
+=======================
+
+`signoff run signoff/kitale_ice.toml -j 10 --record` on R10 at commit d417a32, 3,223 s:
+
+::
+
+    PASS  lock, size, structure, design, coverage, equiv, rtl, bench, gatesim (18 of 18),
+          crossings, mutants, lvs, placement, grid, electrical, parasitics, corners, power,
+          clocks (16 of 16), constrained, exceptions, sdc, macros, routing, levels, goals
+    PASS  slack        48 of 48 items passed
+    PASS  drc          3 of 3 items passed, 3209 s
+            note: the deck ran on 407 of the die's 2035 windows; --seed draws others
+            note: 394902 markers lie in 17 rules that stock blocks break too, and are not judged
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row kitale_ice:ir: remove the row
+    SIGNOFF FAIL kitale_ice (not signed off): 28 passed; failed: ir
+
+IR drop passes on both nets: VDD 8.82 mV (1.26%) and VSS 9.13 mV (1.30%) at 281.5 mW, with the
+feed points of the configuration; the worst points lie at tiles 5 and 4 (VDD) and 5 and 1 (VSS).
+The only failing item is the pending row that R9's drop had called for, which commit 6114a64
+removes. drc reports on the top for the first time (an earlier drc-only run on R9's GDS,
+`--only drc`, had passed too, in 4,821 s at 6 cores). Sign-off's slack reads setup +9.3 ps and
+hold +6.3 ps.
+
+Sign-off run S11 on R10: the run of record
+==========================================
+
+`signoff run signoff/kitale_ice.toml -j 10 --record --out build/signoff/kitale_ice_s11` on R10 at
+commit 6114a64, with the ir row removed from pending, 3,646 s:
+
+::
+
+    PASS  every check of S10 above, with the same figures
+    PASS  ir           2 of 2 items passed (VDD 1.26%, VSS 1.30%, 385 feed points each)
+    PASS  drc          3 of 3 items passed, 3646 s (407 of 2035 windows)
+    PASS  slack        48 of 48 items passed
+    SIGNOFF PASS kitale_ice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+runs/signoff.csv holds this run's figures beside the tile's (S6b). The drc check samples 407 of
+the die's 2,035 windows of 10 um; the other windows were not run. The project's own checks on the
+same database (flat timing F5, the top's clock report) fail as recorded above.

@@ -8,32 +8,36 @@ with extracted parasitics after routing. Hold is at the slow corner with an idea
 tree, and at the fast corner (FF) where marked. DRC is the router's count. Area is the standard-cell
 area.
 
-====  ===========  ==========  ================  ==========  ==========  =========  ========  =====  ==========  ==================
-Run   Commit       Level       Stage reached     WNS (ps)    TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)  Record
-====  ===========  ==========  ================  ==========  ==========  =========  ========  =====  ==========  ==================
-M1    634e277      model       accuracy test     n/a         n/a         n/a        n/a       n/a    n/a         m1_guard_bits.rst
-T1    (RTL 22:47)  kitale_tile detailed placement -228.1     -19,310     n/a        n/a       n/a    7,571       t1_t2_tile_place.rst
-T2    788755a      kitale_tile detailed placement +6.0       0           +40.7      n/a       n/a    7,544       t1_t2_tile_place.rst
-B1    788755a      kitale_ice  bench, 9 runs     n/a         n/a         n/a        n/a       n/a    n/a         b1_bench.rst
-P1    9be1773      kitale_ice  detailed placement -28.5      -60.8       +34.2      n/a       n/a    n/a         p1_r1_top.rst
-R3    3569e40      kitale_tile routed, GDS       +29.6       0           +9.3 (FF)  0         0      8,220       r3_tile_route.rst
-R1    3569e40+     kitale_ice  routed, GDS       -231.1      -1,532      -36.2 (FF) 0         0      n/a         p1_r1_top.rst
-U1    9be1773+     both        mutants           n/a         n/a         n/a        n/a       n/a    n/a         u1_mutants.rst
-R4    see record   kitale_tile routed, GDS       +7.5        0           n/a        0         0      n/a         r4_r5_tile_route.rst
-R5    ea679a9      kitale_tile routed, GDS       +10.3       0           +1.9 (FF)  0         0      8,193       r4_r5_tile_route.rst
-R2t   ea679a9      kitale_ice  routed (trial)    -161.3      n/a         +5.6 (FF)  0         0      n/a         r2_top_route.rst
-R2    4091b1b      kitale_ice  detailed route    -290.1 (GR) n/a         +14.8 (FF) 0         0      n/a         r2_top_route.rst
-R6    4091b1b      kitale_tile routed, GDS       +32.4       0           +5.8 (FF)  0         0      8,193       r4_r5_tile_route.rst
-S6    4091b1b      kitale_tile sign-off PASS     +32.4       n/a         +7.3 (FF)  n/a       n/a    8,193       r4_r5_tile_route.rst
-R7    4091b1b      kitale_ice  routed, GDS       -109.7      -262.6      +5.1 (FF)  0         0      n/a         r2_top_route.rst
-F2    4091b1b      both        flat timing       -223.4      -12,047.7   +5.7 (FF)  n/a       n/a    n/a         f2_flat_r7.rst
-S6b   c460665+     kitale_tile sign-off PASS     +32.4       n/a         +7.3 (FF)  n/a       n/a    8,193       r8_r9_top_route.rst
-R8a   see record   kitale_ice  global route      -105.8 (GR) n/a         +3.8 (FF)  0         n/a    n/a         r8_r9_top_route.rst
-R8    62ed663      kitale_ice  routed, ECO, GDS  +26.9       0           +5.9 (FF)  0         0      n/a         r8_r9_top_route.rst
-F3    62ed663      both        flat timing       -109.0      -9,079.7    +7.3 (FF)  n/a       n/a    n/a         r8_r9_top_route.rst
-R9    75e5120      kitale_ice  routed, ECO, GDS  +28.7       0           +5.5 (FF)  0         0      n/a         r8_r9_top_route.rst
-S9    75e5120      kitale_ice  sign-off, partial +28.7      n/a         +5.5 (FF)  n/a       n/a    n/a         r8_r9_top_route.rst
-====  ===========  ==========  ================  ==========  ==========  =========  ========  =====  ==========  ==================
+===  ===========  ===========  ==================  ===========  =========  ==========  ========  ===  ==========  ====================
+Run  Commit       Level        Stage reached       WNS (ps)     TNS (ps)   Hold (ps)   Overflow  DRC  Area (um2)  Record
+===  ===========  ===========  ==================  ===========  =========  ==========  ========  ===  ==========  ====================
+M1   634e277      model        accuracy test       n/a          n/a        n/a         n/a       n/a  n/a         m1_guard_bits.rst
+T1   (RTL 22:47)  kitale_tile  detailed placement  -228.1       -19,310    n/a         n/a       n/a  7,571       t1_t2_tile_place.rst
+T2   788755a      kitale_tile  detailed placement  +6.0         0          +40.7       n/a       n/a  7,544       t1_t2_tile_place.rst
+B1   788755a      kitale_ice   bench, 9 runs       n/a          n/a        n/a         n/a       n/a  n/a         b1_bench.rst
+P1   9be1773      kitale_ice   detailed placement  -28.5        -60.8      +34.2       n/a       n/a  n/a         p1_r1_top.rst
+R3   3569e40      kitale_tile  routed, GDS         +29.6        0          +9.3 (FF)   0         0    8,220       r3_tile_route.rst
+R1   3569e40+     kitale_ice   routed, GDS         -231.1       -1,532     -36.2 (FF)  0         0    n/a         p1_r1_top.rst
+U1   9be1773+     both         mutants             n/a          n/a        n/a         n/a       n/a  n/a         u1_mutants.rst
+R4   see record   kitale_tile  routed, GDS         +7.5         0          n/a         0         0    n/a         r4_r5_tile_route.rst
+R5   ea679a9      kitale_tile  routed, GDS         +10.3        0          +1.9 (FF)   0         0    8,193       r4_r5_tile_route.rst
+R2t  ea679a9      kitale_ice   routed (trial)      -161.3       n/a        +5.6 (FF)   0         0    n/a         r2_top_route.rst
+R2   4091b1b      kitale_ice   detailed route      -290.1 (GR)  n/a        +14.8 (FF)  0         0    n/a         r2_top_route.rst
+R6   4091b1b      kitale_tile  routed, GDS         +32.4        0          +5.8 (FF)   0         0    8,193       r4_r5_tile_route.rst
+S6   4091b1b      kitale_tile  sign-off PASS       +32.4        n/a        +7.3 (FF)   n/a       n/a  8,193       r4_r5_tile_route.rst
+R7   4091b1b      kitale_ice   routed, GDS         -109.7       -262.6     +5.1 (FF)   0         0    n/a         r2_top_route.rst
+F2   4091b1b      both         flat timing         -223.4       -12,047.7  +5.7 (FF)   n/a       n/a  n/a         f2_flat_r7.rst
+S6b  c460665+     kitale_tile  sign-off PASS       +32.4        n/a        +7.3 (FF)   n/a       n/a  8,193       r8_r9_top_route.rst
+R8a  see record   kitale_ice   global route        -105.8 (GR)  n/a        +3.8 (FF)   0         n/a  n/a         r8_r9_top_route.rst
+R8   62ed663      kitale_ice   routed, ECO, GDS    +26.9        0          +5.9 (FF)   0         0    n/a         r8_r9_top_route.rst
+F3   62ed663      both         flat timing         -109.0       -9,079.7   +7.3 (FF)   n/a       n/a  n/a         r8_r9_top_route.rst
+R9   75e5120      kitale_ice   routed, ECO, GDS    +28.7        0          +5.5 (FF)   0         0    n/a         r8_r9_top_route.rst
+S9   75e5120      kitale_ice   sign-off, partial   +28.7        n/a        +5.5 (FF)   n/a       n/a  n/a         r8_r9_top_route.rst
+R10  489e864+     kitale_ice   routed, ECO, GDS    +5.8         0          +6.5 (FF)   0         0    n/a         r10_top_route.rst
+F5   d417a32      both         flat timing         -28.6        -31.0      -9.7 (FF)   n/a       n/a  n/a         r10_top_route.rst
+S10  d417a32      kitale_ice   sign-off FAIL       +5.8         n/a        +6.5 (FF)   n/a       n/a  n/a         r10_top_route.rst
+S11  6114a64      kitale_ice   sign-off PASS       +5.8         n/a        +6.5 (FF)   n/a       n/a  n/a         r10_top_route.rst
+===  ===========  ===========  ==================  ===========  =========  ==========  ========  ===  ==========  ====================
 
 RTL freeze
 ==========

@@ -8,21 +8,24 @@ of one hardened tile (kitale_tile). The top level (kitale_ice) holds the snapsho
 sequencer, the factor readout, the configuration ring and ten fakeram_256x128 SRAMs. The target is
 ASAP7.
 
-![placed top level of run R9: west column with the snapshot buffers and top logic, eight tiles with their factor stores](runs/images/kitale_ice_placed.png)
+![placed top level of run R10: west column with the snapshot buffers and top logic, eight tiles with their factor stores](runs/images/kitale_ice_placed.png)
 
-The routed layouts of run R9 (top) and run R6 (tile) are in runs/images.
+The routed layouts of run R10 (top) and run R6 (tile) are in runs/images.
 
-The design is **not signed off**. The tile (kitale_tile, run R6) is **signed off**: the sign-off
-command's whole run passes every check (SIGNOFF PASS, 26 checks), last run at commit c460665 on
-the current bench (S6b). The top (kitale_ice, run R9, flow of commit 75e5120) is routed to GDS at
-full size with the tile of R6, after an ECO stage that swapped 67 cells to SLVT. In the sign-off
-command's whole run on R9 at commit 75e5120, slack passes in both modes at every corner (48 of 48
-items), as do routing, lvs, clocks, exceptions, sdc, crossings, gatesim, equiv, rtl, bench,
-mutants, coverage, structure, grid, power and electrical. IR drop failed in the first run on the
-same grid (2.41% VDD, 2.50% VSS against 1.7%); ir and drc had not reported in this run when this
-was written, so the run has no verdict here. The project's own top clock report and flat
-timing at SS also fail. Every open item is in signoff/pending with its figure. The figures come
-from the runs in runs/runs.rst; the flow and RTL of the current commit are those of R9.
+Both levels are **signed off** at their targets: the sign-off command's whole run passes every
+check at each level. The tile (kitale_tile, run R6) passed as S6b (SIGNOFF PASS, 26 checks) at
+commit c460665 on the current bench. The top (kitale_ice, run R10, flow of commits 489e864 and
+d417a32) is routed to GDS at full size with eight copies of the tile of R6, after an ECO stage that
+swapped 107 cells to SLVT; its whole run S11 at commit 6114a64 reads SIGNOFF PASS, with drc
+(407 sampled windows), lvs, slack in both modes at every corner (48 of 48 items) and IR drop
+(1.26% VDD, 1.30% VSS against 1.7%) among its checks. The project's own scripts still fail in
+three places, listed in signoff/pending with their figures: flat timing (F5: two tile-to-tile
+paths at SS, -28.6 ps, and six port-path hold misses at FF, -9.7 ps), the top's clock report
+(176.1 ps tree-pin slew on the trunk) and the tile's clock report (68.5 ps). A check session also
+found slow edges at many tile input pins, which no limit covers (pending row tile_input_slew).
+The figures come from the runs in runs/runs.rst; the flow and RTL of the current commit are those
+of R10, and the commits after 6114a64 change only records, this README and the pending list's own
+rows.
 
 RTL freeze is declared at commit 81bab48. One RTL change followed it, with its reason from run
 R7's timing report: each tile's fetch strobe passes one more register in the channel (commit
@@ -36,19 +39,19 @@ R7's timing report: each tile's fetch strobe passes one more register in the cha
 |---|---|---|---|
 | Tile setup, SS, extracted | 941 ps, WNS >= 0 | +32.4 ps | R6 (sign-off run S6) |
 | Tile hold, SS and FF | >= 0 | +30.3 ps, +7.3 ps (sign-off) | R6 |
-| Top setup, SS, extracted | WNS >= 0 | +28.7 ps (flow's report, after the ECO) | R9 |
-| Top hold, SS and FF | >= 0 | +14.1 ps, +5.5 ps (flow's extracted report) | R9 |
+| Top setup, SS, extracted | WNS >= 0 | +5.8 ps (flow's report, after the ECO); +9.3 ps in sign-off | R10, S11 |
+| Top hold, SS and FF | >= 0 | +24.7 ps, +6.5 ps (flow's extracted report); +6.3 ps in sign-off | R10, S11 |
 | Snapshot interval | at most 21 cycles | 21 | bench in CI |
 | Sustained rate | at least 49.2 M/s | 50.6 M/s at 941 ps | bench in CI |
 | Group switch cost | at most 21 cycles | 21 | bench in CI |
 | Diagonal recursion | at most 20 cycles | 20 (tile assertion holds it) | B1 |
 | Tile size | about 25,000 cells (estimate) | 56,459 synthesized, 64,247 routed | R6 |
 | Tile outline, 58% start | about 60 x 120 um (estimate) | 82.5 x 164.2 um, 57.2% | R6 |
-| Die outline | about 3:2 | 542.6 x 360.7 um | R9 |
+| Die outline | about 3:2 | 542.6 x 360.7 um | R10 |
 | Slice sites | within 1 um | 3,843 registers, worst 0.000 um (routed) | R6 |
-| SLVT share | at most 32% of cells | tile 0.15% (94 of 64,247), top 0.58% (67 of 11,478) | R6, R9 |
+| SLVT share | at most 32% of cells | tile 0.15% (94 of 64,247), top 0.89% (107 of 11,986) | R6, R10 |
 | Tile IR drop | 0.3% | 0.177% (1.24 mV) at 28.2 mW | S6 |
-| Top IR drop | 1.7% | 2.41% VDD, 2.50% VSS (fails) at 281 mW | R9 |
+| Top IR drop | 1.7% | 1.26% VDD, 1.30% VSS at 281 mW (2.41% / 2.50% on R9) | S10, S11 |
 | Readouts bit-exact with the model | every word | every word of every bench run | bench in CI |
 | Coverage | 90% lines and branches | top 99.3% / 99.0%, tile 99.3% / 99.1% | CI |
 | Mutants | 26 of 30, 14 of 20 | top 28/30, 18/20; tile 26/30, 19/20 | CI |
@@ -62,12 +65,12 @@ R7's timing report: each tile's fetch strobe passes one more register in the cha
 | RTL and testbench, both levels | frozen at 81bab48, one change since (7f04b1f); every bench run passes at both levels |
 | Tile: scan, clock tree, routing, GDS, views, sign-off | signed off (R6, S6b); own clock report fails its 60 ps tree-pin bar (68.5 ps) |
 | Tile scan shift, routed slice check | pass on R6 |
-| Top: scan, clock tree, routing, ECO, GDS | done (R9), runs/r8_r9_top_route.rst |
-| Top sign-off | R9: every check reported passes; ir fails (2.41% / 2.50% against 1.7%, first run on R9); drc not reported yet |
-| Top scan shift (16 chains, clocks 1 ns apart both ways), routed floorplan check | pass on R9 |
-| Flat timing (F4, R6 with R9) | fails at SS: WNS -109.0 ps, 547 of 554 failing endpoints are port paths; FF passes |
-| Top clock report | fails: 177.5 ps tree-pin slew at typical on the trunk; register skew 100.0 ps at SS |
-| Tile timing view | its clock insertion (245 ps at SS, midway between 209.9 and 280.3) lies about 70 ps under the tile's own clock report (315.8 ps mean), which flat timing confirms; not yet corrected |
+| Top: scan, clock tree, routing, ECO, GDS | done (R10), runs/r10_top_route.rst |
+| Top sign-off | signed off: S11 on R10, SIGNOFF PASS (S10, the run before it, failed only on the stale pending row of ir) |
+| Top scan shift (16 chains, clocks 1 ns apart both ways), routed floorplan check, SLVT share | pass on R10 |
+| Flat timing (F5, R6 with R10) | fails: at SS two tile-to-tile paths from tile 4 into tile 3 (-28.6 ps; the top drives the tile pin with a 205 ps edge, which the tile's scalar Liberty does not see); at FF six port-path hold misses (-9.7 ps) counted from a register 55 ps before the top's mean |
+| Top clock report | fails on R10: 176.1 ps tree-pin slew at typical on the trunk; register skew 143.3 ps at SS; the sign-off command's clocks check passes |
+| Tile timing views | corrected (commit 489e864): they now read the finish stage's SPEF; clock tree path 266.4 to 337.8 ps at SS (209.9 to 280.3 before, written without parasitics); R10 and S11 use them |
 | RTL freeze | declared at 81bab48 |
 
 Every open item stands in signoff/pending with its figure, including the project's own scripts
