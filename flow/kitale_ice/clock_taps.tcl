@@ -224,7 +224,10 @@ proc delay_to_target {pin master target corner label {front ""}} {
 # Clock slew
 # ----------------------------------------------------------------------------
 
+# Slews are read after a full timing update: read straight after a netlist
+# change, they kept the values from before it.
 proc worst_load_slew {net} {
+    sta::worst_slack_cmd max
     set worst 0.0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -235,8 +238,11 @@ proc worst_load_slew {net} {
 }
 
 # A clock net over the target gets a second driver, a clone of its buffer
-# fed from the same net, and its loads are split in two by position along
-# the longer side.
+# fed from the same net and placed beside it, and its loads are split in
+# two by position along the longer side. The driver stays where it is, so
+# that the net above gains a pin and no wire: on run R13 each clone stood
+# at the middle of its loads, and the net above grew with every clone, to
+# 110 by 80 um and 153 ps routed on one register-tree net.
 proc split_clock_net {net index} {
     set block  [ord::get_db_block]
     set driver ""
@@ -253,46 +259,88 @@ proc split_clock_net {net index} {
     set axis  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set loads [lsort -integer -index $axis $loads]
     set half  [expr {[llength $loads] / 2}]
+    lassign [$driver getLocation] x y
+    set width [[$driver getMaster] getWidth]
     set clone_net [odb::dbNet_create $block clock_split_net_$index]
-    set clone [add_clock_buffer clock_split_$index [[$driver getMaster] getName] [[$driver findITerm A] getNet] $clone_net 0 0]
-    foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] inst [list $driver $clone] {
-        set x 0
-        set y 0
-        foreach load $group {
-            incr x [lindex $load 0]
-            incr y [lindex $load 1]
-        }
-        $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    }
+    add_clock_buffer clock_split_$index [[$driver getMaster] getName] [[$driver findITerm A] getNet] $clone_net \
+        [expr {$x + $width}] $y
     foreach load [lrange $loads $half end] {
         [lindex $load 2] disconnect
         [lindex $load 2] connect $clone_net
     }
 }
 
-# Every net of the core_clock tree below a buffer, split until its loads
-# see no more than the target at the slow corner on placement parasitics.
-# A clone loads the net above it, which a later round may split in turn.
-# On run R13 four rounds left one register-tree net with 14 clones, at
-# 153 ps routed, so the rounds go on until no net is over, and the stage
-# stops if one still is.
+# A net's loads inherit its driver's input slew, so a net is split only
+# where it causes its own slew: its loads are over the target and its
+# driver's input is not. A net under a slow parent waits until the parent
+# is split. On run R13 every round split the nets under a slow parent,
+# whose clones then loaded that parent further: one register-tree net
+# ended with 14 clones over 110 by 80 um, each driving one register, at
+# 153 ps routed.
+proc clock_net_causes_slew {output target} {
+    set net [$output getNet]
+    if {[worst_load_slew $net] <= $target} {
+        return 0
+    }
+    set input [[$output getInst] findITerm A]
+    return [expr {[get_property [sta_pin $input] slew_max] <= $target}]
+}
+
+# A net with one load and its own slew over the target gets a repeater of
+# its driver's master halfway to the load.
+proc repeat_clock_net {net index} {
+    set block  [ord::get_db_block]
+    set driver ""
+    set load   ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            set load $iterm
+        }
+    }
+    lassign [iterm_center $driver] x0 y0
+    lassign [iterm_center $load] x1 y1
+    set far [odb::dbNet_create $block clock_repeat_net_$index]
+    $load disconnect
+    $load connect $far
+    add_clock_buffer clock_repeat_$index [[[$driver getInst] getMaster] getName] $net $far \
+        [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
+
+# Every net of the core_clock tree below a buffer is split until its loads
+# see no more than the target at the slow corner on placement parasitics,
+# judged after legalization, since the placer moved clones that stood on
+# a macro by up to 40 um on run R13. The stage stops if a net is still
+# over after twelve rounds.
 proc split_slow_clock_nets {target} {
     set splits 0
     for {set round 1} {$round <= 12} {incr round} {
+        detailed_placement
         estimate_parasitics -placement
-        set over {}
+        set over    {}
+        set waiting 0
         foreach output [clock_tree_drivers] {
             set net [$output getNet]
-            if {[llength [$net getITerms]] >= 3 && [worst_load_slew $net] > $target} {
+            if {[worst_load_slew $net] <= $target} {
+                continue
+            }
+            if {[clock_net_causes_slew $output $target]} {
                 lappend over $net
+            } else {
+                incr waiting
             }
         }
-        puts "clock: round $round, [llength $over] tree nets over $target ps at the slow corner"
+        puts "clock: round $round, [llength $over] tree nets over $target ps at the slow corner, $waiting more below them"
         if {![llength $over]} {
             return $splits
         }
         foreach net $over {
-            split_clock_net $net $splits
+            if {[llength [$net getITerms]] >= 3} {
+                split_clock_net $net $splits
+            } else {
+                repeat_clock_net $net $splits
+            }
             incr splits
         }
     }

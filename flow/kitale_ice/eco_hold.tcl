@@ -5,7 +5,7 @@
 source flow/kitale_ice/backend.tcl
 source flow/kitale_ice/slvt.tcl
 
-read_db $top_build/5_2_route.odb
+read_db $top_build/5_3_clock.odb
 if {[slvt_library_loaded]} {
     read_slvt_views {slow fast}
 }
@@ -15,8 +15,8 @@ read_stage_constraints
 set_kit_parasitics
 set reports $top_build/reports
 
-# The routed top's extraction, from a session of its own
-read_spef $top_build/5_2_route.spef
+# The extraction after the clock balance, from a session of its own
+read_spef $top_build/5_3_clock.spef
 timing_summary "extracted, before hold repair"
 
 # Registers that the routed clock leaves short of hold get a buffer in front

@@ -132,9 +132,19 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/kitale_ice/detail_rout
 $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/kitale_ice/extract.tcl $(TOP_BACKEND)
 	$(call top_stage,extract,5_2_extract)
 
-# Hold buffers and their routes first, then setup by flavour swaps on a
-# fresh extraction, since the new routes can move a setup path.
-$(TOP_BUILD)/5_3_hold.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/kitale_ice/eco_hold.tcl \
+# The clock balance on the extraction first, then hold buffers and their
+# routes on a fresh one, then setup by flavour swaps on a third, since each
+# change moves the paths after it.
+$(TOP_BUILD)/5_3_clock.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/kitale_ice/eco_clock.tcl \
+                            flow/kitale_ice/clock_rebalance.tcl flow/kitale_ice/clock_taps.tcl \
+                            flow/kitale_ice/slvt.tcl $(TOP_SDC) $(TOP_BACKEND)
+	$(call top_stage,eco_clock,5_3_clock)
+
+$(TOP_BUILD)/5_3_clock.spef: export TOP_EXTRACT_STAGE = 5_3_clock
+$(TOP_BUILD)/5_3_clock.spef: $(TOP_BUILD)/5_3_clock.odb flow/kitale_ice/extract.tcl $(TOP_BACKEND)
+	$(call top_stage,extract,5_3_clock_extract)
+
+$(TOP_BUILD)/5_3_hold.odb: $(TOP_BUILD)/5_3_clock.odb $(TOP_BUILD)/5_3_clock.spef flow/kitale_ice/eco_hold.tcl \
                            flow/kitale_ice/slvt.tcl $(TOP_SDC) $(TOP_BACKEND)
 	$(call top_stage,eco_hold,5_3_hold)
 
