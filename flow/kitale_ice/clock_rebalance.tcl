@@ -128,7 +128,8 @@ proc rebalance_clocks {lead register_offset} {
         set step    [chain_step $chain slow 28.0]
         set add     [expr {max(0, int(floor(($latest - $arrival) / $step + 0.5)))}]
         dict set tile_adds  [$tile getName] $add
-        dict set tile_delta [$tile getName] [expr {$add * [chain_step $chain fast 18.0]}]
+        dict set tile_delta [$tile getName] [dict create \
+            fast [expr {$add * [chain_step $chain fast 18.0]}] slow [expr {$add * $step}]]
         puts [format "rebalance: %-8s pin %6.1f ps, latest %6.1f ps, step %4.1f ps, %d buffers added" \
             [$tile getName] $arrival $latest $step $add]
     }
@@ -148,31 +149,102 @@ proc rebalance_clocks {lead register_offset} {
     set root_step  [chain_step $root_chain slow 24.0]
     set root_moves [expr {int(floor(($registers - $tile_registers) / $root_step + 0.5))}]
     set root_moves [expr {min($root_moves, [llength $root_chain])}]
-    set root_delta [expr {-$root_moves * [chain_step $root_chain fast 16.0]}]
+    set root_delta [dict create \
+        fast [expr {-$root_moves * [chain_step $root_chain fast 16.0]}] \
+        slow [expr {-$root_moves * $root_step}]]
     puts [format "rebalance: top registers %6.1f ps, target %6.1f ps (slow), root step %4.1f ps, %+d root buffers" \
         $registers $tile_registers $root_step [expr {-$root_moves}]]
 
-    # SRAM taps, lead ps ahead of their drivers at the fast corner
-    set sram_moves [dict create]
+    # SRAM taps. Each SRAM's lead over its drivers is read at both corners,
+    # with the changes above that move either: a store's drivers move with
+    # its tile's padding, a snapshot buffer's with the register root, and
+    # an SRAM whose tap hangs below a tile's pin buffer moves with that
+    # tile's padding too. On run R13's extraction the stores' taps hung on
+    # their tiles' pin nets, and a balance that left this out put two
+    # stores 41 ps ahead at FF instead of 70. The leads then differ
+    # between the corners by the make-up of the two clock paths (run R13:
+    # 1.6 times the fast lead at SS for taps on the register root, 1.35 to
+    # 1.45 for taps on a tile pin net), so they are equalized at the slow
+    # corner, and no SRAM comes closer than the lead at the fast corner,
+    # less 5 ps.
+    set srams {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
             continue
         }
-        set pin   [$inst findITerm clk]
         set label [string map {. _} [lindex [split [$inst getName] .] 0]]
-        if {[regexp {u_store_(\d+)\.} [$inst getName] -> index]} {
-            set drivers [expr {[tile_register_arrival u_tile_$index fast] + [dict get $tile_delta u_tile_$index]}]
-        } else {
-            set drivers [expr {[driver_register_arrival $inst fast] + $root_delta}]
+        set front [[$block findInst ${label}_clock_tap] findITerm A]
+        set shift [dict create fast 0.0 slow 0.0]
+        foreach buffer [upstream_buffers $front *] {
+            if {[regexp {^(u_tile_\d+)_clock_pin$} [$buffer getName] -> tile]} {
+                foreach corner {fast slow} {
+                    dict set shift $corner [dict get $tile_delta $tile $corner]
+                }
+            }
         }
-        set arrival [inst_pin_arrival $inst clk fast]
-        set delays  [padding_chain [[$block findInst ${label}_clock_tap] findITerm A]]
-        set step    [chain_step $delays fast 16.0]
-        set moves [expr {int(floor(($drivers - $lead - $arrival) / $step + 0.5))}]
-        dict set sram_moves [$inst getName] [list $moves $delays]
-        puts [format "rebalance: %-20s clock %6.1f ps, drivers %6.1f ps, lead %5.1f ps, step %4.1f ps, %+d buffers" \
-            [$inst getName] $arrival $drivers [expr {$drivers - $arrival}] $step $moves]
+        set delays [padding_chain $front]
+        set entry  [dict create name [$inst getName] front $front delays $delays]
+        foreach corner {fast slow} {
+            if {[regexp {u_store_(\d+)\.} [$inst getName] -> index]} {
+                set drivers [expr {[tile_register_arrival u_tile_$index $corner] + [dict get $tile_delta u_tile_$index $corner]}]
+            } else {
+                set drivers [expr {[driver_register_arrival $inst $corner] + [dict get $root_delta $corner]}]
+            }
+            set arrival [expr {[inst_pin_arrival $inst clk $corner] + [dict get $shift $corner]}]
+            dict set entry lead_$corner [expr {$drivers - $arrival}]
+            dict set entry step_$corner [chain_step $delays $corner [expr {$corner eq "fast" ? 16.0 : 24.0}]]
+        }
+        dict set entry fast_moves [expr {int(floor(([dict get $entry lead_fast] - $lead) / [dict get $entry step_fast] + 0.5))}]
+        lappend srams $entry
     }
+    # The slow target is chosen among the slow leads that the buffer steps
+    # can give: the one whose larger spread of the two corners is least,
+    # where every spread up to 15 ps counts as equal and the smaller
+    # largest lead at the fast corner (less setup lost) then decides. An
+    # SRAM loses no more delay buffers than its chain has.
+    proc sram_plan {srams lead target} {
+        set plan {}
+        set leads [dict create fast {} slow {}]
+        foreach entry $srams {
+            set moves [expr {int(floor(([dict get $entry lead_slow] - $target) / [dict get $entry step_slow] + 0.5))}]
+            set most  [expr {int(floor(([dict get $entry lead_fast] - ($lead - 5.0)) / [dict get $entry step_fast]))}]
+            set moves [expr {max(min($moves, $most), -[llength [dict get $entry delays]])}]
+            lappend plan $moves
+            foreach corner {fast slow} {
+                dict lappend leads $corner [expr {[dict get $entry lead_$corner] - $moves * [dict get $entry step_$corner]}]
+            }
+        }
+        set spread 0.0
+        foreach corner {fast slow} {
+            set values [dict get $leads $corner]
+            set spread [expr {max($spread, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+        }
+        set fast [dict get $leads fast]
+        return [list $spread $plan [expr {[tcl::mathfunc::max {*}$fast]}]]
+    }
+    set best {}
+    foreach entry $srams {
+        for {set m [expr {[dict get $entry fast_moves] - 3}]} {$m <= [dict get $entry fast_moves] + 1} {incr m} {
+            set target [expr {[dict get $entry lead_slow] - $m * [dict get $entry step_slow]}]
+            lassign [sram_plan $srams $lead $target] spread plan latest
+            set score [list [expr {max($spread, 15.0)}] $latest]
+            if {![llength $best] || [lindex $score 0] < [lindex $best 3 0]
+                || ([lindex $score 0] == [lindex $best 3 0] && [lindex $score 1] < [lindex $best 3 1])} {
+                set best [list $spread $plan $target $score]
+            }
+        }
+    }
+    lassign $best spread plan slow_target score
+    set sram_moves [dict create]
+    foreach entry $srams moves $plan {
+        dict set sram_moves [dict get $entry name] [list $moves [dict get $entry delays]]
+        puts [format "rebalance: %-20s lead %5.1f ps fast, %5.1f ps slow, steps %4.1f / %4.1f ps, %+d buffers, lead then %5.1f / %5.1f ps" \
+            [dict get $entry name] [dict get $entry lead_fast] [dict get $entry lead_slow] \
+            [dict get $entry step_fast] [dict get $entry step_slow] $moves \
+            [expr {[dict get $entry lead_fast] - $moves * [dict get $entry step_fast]}] \
+            [expr {[dict get $entry lead_slow] - $moves * [dict get $entry step_slow]}]]
+    }
+    puts [format "rebalance: SRAM leads at a slow target of %5.1f ps, spread %4.1f ps at the worse corner" $slow_target $spread]
 
     # Changes
     # A tile's padding goes in front of its pin buffer, so the top's
