@@ -593,6 +593,12 @@ its clock pin, with BUFx12f repeaters every 60 um and a BUFx12 pin buffer beside
 the driver that the tile's constraints assume. Delay buffers in front of each pin buffer bring
 every tile pin to the latest one at the slow corner.
 
+The balance of the tile pins, of the top's register root and of the SRAM taps is made three
+times: on placement parasitics when the tree is built, on global routes, and on the routed top's
+own extraction in the first step of the ECO, whose buffers are then routed incrementally. Any net
+of the tree whose loads see more than 45 ps at the slow corner on placement parasitics, after
+legalization, gets a second driver beside its own, which takes half of its loads.
+
 The top's own registers hang on one clock tree whose root is fed from the leg of tile 0, behind
 that tile's delay buffers, because the feeder and the readout exchange most of their data with
 tile 0. Delay buffers at that root bring the mean of the top's registers to the mean of the tiles'
@@ -601,10 +607,14 @@ timing view. The registers that stand in the channel between the tiles hang from
 of the nearest tile, behind a tap buffer with its own delay buffers, and meet that tile's
 registers.
 
-Each SRAM is clocked 70 ps ahead of the registers that drive it, at the fast corner. The lead
-covers the SRAM's 50 ps of input hold, 8 ps of hold uncertainty and about 10 ps of on-chip
-variation on the clock paths that the two do not share, so that no SRAM input needs hold buffers.
-It costs the same 70 ps of setup on the paths into the SRAM. The drivers of a factor store are its tile's registers, and those of a snapshot buffer are feeder
+Each SRAM is clocked at least 70 ps ahead of the registers that drive it, at the fast corner, less
+5 ps of rounding to whole delay buffers. The lead covers the SRAM's 50 ps of input hold, 8 ps of
+hold uncertainty and about 10 ps of on-chip variation on the clock paths that the two do not
+share, so that no SRAM input needs hold buffers. It costs the same lead in setup on the paths into
+the SRAM. A lead grows from the fast to the slow corner by the make-up of the two clock paths
+(1.6 times for an SRAM tapped from the top's register tree, 1.35 to 1.45 times for one tapped
+from a tile's pin net, on run R13), so the leads are equalized at both corners together, and may
+stand above 70 ps at the fast corner for that. The drivers of a factor store are its tile's registers, and those of a snapshot buffer are feeder
 registers.
 
 The clock slew is at most 60 ps at every pin of both levels' trees (buffers, gates, latches and
@@ -622,8 +632,8 @@ Feeder, sequencer, readout (each)           spread at most 50 ps
 Registers among the tiles                   spread at most 60 ps
 Scan lock-up latches on core_clock          spread at most 20 ps
 Registers on port paths                     every one within 45 ps of M
-SRAM clock pins                             70 ps ahead of their drivers at FF, leads
-                                            spread at most 20 ps
+SRAM clock pins                             at least 65 ps ahead of their drivers at FF,
+                                            leads spread at most 20 ps
 ==========================================  =============================================
 
 The port-register figure lies under the 5% of the period (47 ps) that sign-off allows. The tile

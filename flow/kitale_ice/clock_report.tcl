@@ -320,6 +320,17 @@ foreach sram $srams {
 group_row core_clock sram_pins $sram_pins $mean_core_clock
 group_row core_clock sram_lead $sram_leads {}
 
+# At the fast corner each SRAM leads its drivers by at least the hold
+# lead of the specification less the 5 ps that whole delay buffers allow.
+set sram_lead_least 65.0
+if {$corner eq "fast"} {
+    set least [tcl::mathfunc::min {*}$sram_leads]
+    puts [format "%s core_clock sram_lead least %5.1f ps at the fast corner, at least %.0f ps" $label $least $sram_lead_least]
+    if {$least < $sram_lead_least} {
+        lappend failures [format "an SRAM leads its drivers by %.1f ps at the fast corner, under %.0f ps" $least $sram_lead_least]
+    }
+}
+
 foreach tile $tiles {
     set registers [dict get $tile_registers [$tile getName]]
     puts [format "%s %-20s clock pin %6.1f ps, registers %6.1f ps, %+6.1f ps against the top's mean" \
