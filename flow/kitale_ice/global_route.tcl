@@ -72,9 +72,13 @@ set_case_analysis 0 [get_ports test_mode]
 # 78 ps before, since extraction shortens the register tree's many short
 # wires more than the trunk's long ones. The register root therefore aims
 # 70 ps after the tiles here, and each SRAM 85 ps ahead of its drivers.
+# The resizer's buffers from the repair above are legalized here for the
+# first time. On run R16 one of them (wire11128) found no free site within
+# the placer's default reach of 500 sites and 100 rows, so the reach is
+# 100 um each way.
 global_route -start_incremental
 rebalance_clocks 85.0 70.0
-detailed_placement
+detailed_placement -max_displacement {100 100}
 global_route -end_incremental
 estimate_parasitics -global_routing
 timing_summary "after the clock balance"
@@ -85,7 +89,7 @@ timing_summary "after the clock balance"
 repair_timing -hold -hold_margin 15
 
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_incremental.rpt
 
 estimate_parasitics -global_routing
