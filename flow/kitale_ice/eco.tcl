@@ -41,13 +41,33 @@ proc swap_to_slvt {name} {
 set setup_margin 5.0
 set hold_keep    20.0
 set swapped      0
-for {set round 1} {$round <= 8} {incr round} {
-    if {[sta::worst_slack -corner slow -max] >= $setup_margin} {
-        break
+
+# Paths into a tile are held to a larger margin. The tile's view gives
+# each input a setup arc that ends at the capturing register with the
+# tile's own clock path inside it, so the top's early derate of 5% (the
+# constraints' on-chip variation) never shortens that clock path; timed
+# flat, it does. On run R14 a path from tile 3 into tile 4 read +15.3 ps
+# here and -2.3 ps flat. The margin adds 5% of the longest clock tree
+# path in the tile's slow view.
+proc tile_clock_tree_path {} {
+    set lib  [lsearch -inline -glob [corner_libs slow] *kitale_tile*]
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+        error "eco: $lib gives no max_clock_tree_path"
     }
-    set file $reports/5_3_setup_round$round.txt
-    report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max $setup_margin -digits 1 > $file
+    return $value
+}
+set tile_margin [expr {$setup_margin + 0.05 * [tile_clock_tree_path]}]
+set tile_inputs [get_pins -quiet -filter "direction == input" u_tile_*/*]
+if {![llength $tile_inputs]} {
+    error "eco: no tile input pins found"
+}
+puts [format "eco: setup margin %.1f ps, %.1f ps on paths into the %d tile input pins" $setup_margin $tile_margin [llength $tile_inputs]]
+
+# The cells of the paths in a report that may be swapped
+proc swap_candidates {file} {
     set report [open $file]
     set cells {}
     foreach line [split [read $report] "\n"] {
@@ -58,17 +78,44 @@ for {set round 1} {$round <= 8} {incr round} {
             continue
         }
         set output [get_pins -quiet $name/$pin]
-        if {$output ne "" && [get_property $output slack_min] > $hold_keep} {
+        if {$output ne "" && [get_property $output slack_min] > $::hold_keep} {
             lappend cells $name
         }
     }
     close $report
+    return [lsort -unique $cells]
+}
+
+proc tile_input_slack {} {
+    return [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $::tile_inputs] 0] slack]
+}
+
+for {set round 1} {$round <= 8} {incr round} {
+    set all_met  [expr {[sta::worst_slack -corner slow -max] >= $setup_margin}]
+    set tile_met [expr {[tile_input_slack] >= $tile_margin}]
+    if {$all_met && $tile_met} {
+        break
+    }
+    set cells {}
+    if {!$all_met} {
+        set file $reports/5_3_setup_round$round.txt
+        report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $setup_margin -digits 1 > $file
+        lappend cells {*}[swap_candidates $file]
+    }
+    if {!$tile_met} {
+        set file $reports/5_3_setup_tiles_round$round.txt
+        report_checks -path_delay max -corner slow -to $tile_inputs -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $tile_margin -digits 1 > $file
+        lappend cells {*}[swap_candidates $file]
+    }
     set count 0
     foreach name [lsort -unique $cells] {
         incr count [swap_to_slvt $name]
     }
     incr swapped $count
-    puts [format "eco: round %d, worst %.1f ps, %d cells swapped" $round [sta::worst_slack -corner slow -max] $count]
+    puts [format "eco: round %d, worst %.1f ps, into the tiles %.1f ps, %d cells swapped" $round \
+        [sta::worst_slack -corner slow -max] [tile_input_slack] $count]
     if {!$count} {
         break
     }
