@@ -23,15 +23,15 @@ kitale_tile,bench_snapshot_rate_msps,50.6
 kitale_tile,bench_steady_end_ns,34548.8
 kitale_tile,bench_steady_start_ns,1943.2
 kitale_tile,bench_switch_cost_cycles,21
-kitale_tile,cell_area_um2,8193.48
+kitale_tile,cell_area_um2,8227.76
 kitale_tile,core_area_um2,13017
 kitale_tile,die_area_um2,13545.2
 kitale_tile,excepted_endpoints,0
 kitale_tile,exceptions,3
-kitale_tile,hold_slack_ns,0.007251
+kitale_tile,hold_slack_ns,0.008054
 kitale_tile,period_ns,0.941
-kitale_tile,power_mw,28.1954
-kitale_tile,setup_slack_ns,0.032354
+kitale_tile,power_mw,28.3534
+kitale_tile,setup_slack_ns,0.020902
 kitale_tile,synth_cells,56459
 kitale_tile,timed_endpoints,34957
-kitale_tile,wire_length_um,327696
+kitale_tile,wire_length_um,335910
