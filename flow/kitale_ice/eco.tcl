@@ -19,6 +19,13 @@ set reports $top_build/reports
 # this stage writes. A swap keeps every pin and wire, so the parasitics
 # still hold after it.
 read_spef $top_build/5_3_hold.spef
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints find when they are read, so they are read again
+# now that the parasitics are in. Read only before them, R16's final
+# timing put readout_ready into the readout FIFO at +7.2 ps, and the
+# sign-off command, with the parasitics in first, at -0.4 ps.
+read_stage_constraints
 timing_summary "extracted, before the swaps"
 
 # ----------------------------------------------------------------------------

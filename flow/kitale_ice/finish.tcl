@@ -51,6 +51,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $top_build/6_final.spef
 read_spef $top_build/6_final.spef
+# Port budgets count from the register nearest the mean clock arrival on
+# the extracted parasitics, as in the ECO stage
+read_stage_constraints
 
 timing_summary "extracted"
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_setup.txt
