@@ -114,25 +114,81 @@ proc tile_instances {} {
 proc rebalance_clocks {lead register_offset} {
     set block [ord::get_db_block]
 
-    # Tile pins, padded to the latest at the slow corner
+    # Tile pins. A leg's arrival is part cell delay and part wire, and the
+    # two scale differently between the corners: on run R17 the tile pins,
+    # padded to the latest at the slow corner alone, spread 19.4 ps there
+    # and 30.2 ps at the fast corner, where the padded tiles came out
+    # latest. Each tile therefore starts padded to the latest at the slow
+    # corner, and then single buffers are added or taken away, one tile at
+    # a time, while that lowers the larger of the two corners' spreads (or
+    # keeps it and lowers their sum). Padding in front of a pin buffer, the
+    # leg's own delay buffers included, may be taken away.
+    set tiles {}
     set latest 0
     foreach tile [tile_instances] {
         set latest [expr {max($latest, [inst_pin_arrival $tile core_clock slow])}]
     }
+    foreach tile [tile_instances] {
+        set front [[$block findInst [$tile getName]_clock_pin] findITerm A]
+        set chain [padding_chain $front]
+        set entry [dict create name [$tile getName] front $front chain $chain]
+        foreach corner {slow fast} {
+            dict set entry arrival_$corner [inst_pin_arrival $tile core_clock $corner]
+            dict set entry step_$corner [chain_step $chain $corner [expr {$corner eq "slow" ? 28.0 : 18.0}]]
+        }
+        dict set entry moves [expr {max(0, int(floor(($latest - [dict get $entry arrival_slow]) / [dict get $entry step_slow] + 0.5)))}]
+        lappend tiles $entry
+    }
+    proc tile_spreads {tiles} {
+        set spreads {}
+        foreach corner {slow fast} {
+            set values [lmap entry $tiles {expr {[dict get $entry arrival_$corner] + [dict get $entry moves] * [dict get $entry step_$corner]}}]
+            lappend spreads [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        }
+        return [list [tcl::mathfunc::max {*}$spreads] [expr {[lindex $spreads 0] + [lindex $spreads 1]}] {*}$spreads]
+    }
+    set score [tile_spreads $tiles]
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set improved 0
+        for {set i 0} {$i < [llength $tiles]} {incr i} {
+            foreach change {1 -1} {
+                set entry [lindex $tiles $i]
+                set moves [expr {[dict get $entry moves] + $change}]
+                if {$moves < -[llength [dict get $entry chain]] || $moves > 8} {
+                    continue
+                }
+                set trial [lreplace $tiles $i $i [dict replace $entry moves $moves]]
+                set trial_score [tile_spreads $trial]
+                if {[lindex $trial_score 0] < [lindex $score 0] - 0.05
+                    || ([lindex $trial_score 0] <= [lindex $score 0] + 0.05 && [lindex $trial_score 1] < [lindex $score 1] - 0.05)} {
+                    set tiles $trial
+                    set score $trial_score
+                    set improved 1
+                }
+            }
+        }
+        if {!$improved} {
+            break
+        }
+    }
     set tile_adds  [dict create]
     set tile_delta [dict create]
-    foreach tile [tile_instances] {
-        set front   [[$block findInst [$tile getName]_clock_pin] findITerm A]
-        set arrival [inst_pin_arrival $tile core_clock slow]
-        set chain   [padding_chain $front]
-        set step    [chain_step $chain slow 28.0]
-        set add     [expr {max(0, int(floor(($latest - $arrival) / $step + 0.5)))}]
-        dict set tile_adds  [$tile getName] $add
-        dict set tile_delta [$tile getName] [dict create \
-            fast [expr {$add * [chain_step $chain fast 18.0]}] slow [expr {$add * $step}]]
-        puts [format "rebalance: %-8s pin %6.1f ps, latest %6.1f ps, step %4.1f ps, %d buffers added" \
-            [$tile getName] $arrival $latest $step $add]
+    set planned_slow 0.0
+    foreach entry $tiles {
+        set moves [dict get $entry moves]
+        dict set tile_adds [dict get $entry name] [list $moves [dict get $entry chain]]
+        dict set tile_delta [dict get $entry name] [dict create \
+            fast [expr {$moves * [dict get $entry step_fast]}] slow [expr {$moves * [dict get $entry step_slow]}]]
+        set planned_slow [expr {$planned_slow + [dict get $entry arrival_slow] + $moves * [dict get $entry step_slow]}]
+        puts [format "rebalance: %-8s pin %6.1f ps slow, %6.1f ps fast, steps %4.1f / %4.1f ps, %+d buffers, pin then %6.1f / %6.1f ps" \
+            [dict get $entry name] [dict get $entry arrival_slow] [dict get $entry arrival_fast] \
+            [dict get $entry step_slow] [dict get $entry step_fast] $moves \
+            [expr {[dict get $entry arrival_slow] + $moves * [dict get $entry step_slow]}] \
+            [expr {[dict get $entry arrival_fast] + $moves * [dict get $entry step_fast]}]]
     }
+    set planned_slow [expr {$planned_slow / [llength $tiles]}]
+    puts [format "rebalance: tile pins spread %.1f ps at the slow corner and %.1f ps at the fast corner" \
+        [lindex $score 2] [lindex $score 3]]
 
     # The top's registers against the tiles' registers, at the input of the
     # register tree's root buffer, behind any root delay buffers of the tree
@@ -142,7 +198,7 @@ proc rebalance_clocks {lead register_offset} {
         error "rebalance: the register tree has no root buffer clkbuf_0_core_clock"
     }
     set root [$root_buffer findITerm A]
-    set tile_registers [expr {$latest + [tile_insertion slow] + $register_offset}]
+    set tile_registers [expr {$planned_slow + [tile_insertion slow] + $register_offset}]
     lassign [::clock_arrival::measure core_clock] name measured means
     set registers  [sta::time_sta_ui [dict get $means slow]]
     set root_chain [upstream_buffers $root register_clock_*]
@@ -250,9 +306,15 @@ proc rebalance_clocks {lead register_offset} {
     # A tile's padding goes in front of its pin buffer, so the top's
     # registers that hang from the tile's clock pin net (cts.tcl) move with
     # it.
-    dict for {name add} $tile_adds {
+    dict for {name entry} $tile_adds {
+        lassign $entry add chain
+        set front [[$block findInst ${name}_clock_pin] findITerm A]
         if {$add > 0} {
-            add_delay_buffers [[$block findInst ${name}_clock_pin] findITerm A] BUFx4_ASAP7_75t_L $add ${name}_clock_pad
+            add_delay_buffers $front BUFx4_ASAP7_75t_L $add ${name}_clock_pad
+        } elseif {$add < 0} {
+            foreach buffer [lrange $chain 0 [expr {-$add - 1}]] {
+                remove_driving_buffer $front $buffer
+            }
         }
     }
     if {$root_moves > 0} {
