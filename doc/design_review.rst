@@ -133,14 +133,14 @@ C3    minor     Each tile's scan output feeds   Chains ordered so that no   Scan
                 period: F4 missed by 109.0 ps   stops on a longer hop.
                 at the readout buffer's SI
                 pins.
-C4    serious   The clock trunk to the tiles    A trunk from a west-edge    Top clock report on R13:
-                reaches 176.1 ps of tree-pin    entry along the channel,    trunk within 60 ps; 18
-                slew at TT on R10 (177.5 ps on  repeaters every 50 um,      register-tree pins over;
-                R9), against the 60 ps of the   a pin buffer per tile       open item
-                top clock report. Repeaters     (specification, section     top_clock_report.
-                every 50 um cost 150 ps of      10.2).
-                insertion and the port paths'
-                margin (R8 trial).
+C4    serious   The clock trunk to the tiles    A trunk from a west-edge    Top clock report on R17:
+                reaches 176.1 ps of tree-pin    entry along the channel,    every tree pin within
+                slew at TT on R10 (177.5 ps on  repeaters every 50 um,      60 ps (52.1 ps at SS);
+                R9), against the 60 ps of the   a pin buffer per tile, a    group targets met at SS
+                top clock report. Repeaters     third balance on the        and TT; tile pins 30.2
+                every 50 um cost 150 ps of      routed extraction           ps at FF, open item
+                insertion and the port paths'   (specification, section     top_clock_report.
+                margin (R8 trial).              10.2).
 C5    minor     A leaf buffer input in the      The tile's constraints      Tile clock report on
                 tile's clock tree reaches       limit clock-path slew to    R11: 49.4 ps worst at SS,
                 68.5 ps at TT on R6 against     60 ps, and the tree stage   passes every corner and
@@ -173,11 +173,24 @@ C11   serious   Scan chains 14 and 15 ended on  A second lock-up latch      Cros
                 ring_clock registers, so        returns each such chain to  scan shift simulation on
                 scan_out crossed clocks (R7     core_clock registers.       R10.
                 crossings check).
-C12   minor     Flat, six port paths miss hold  Open.                       Flat timing F7: 42 port
-                at FF by up to 9.7 ps (F5),                                 paths at FF down to -11.1
-                because flat timing counts the                              ps, from the clock
-                ports' budgets from a register                              balance; open item
-                55 ps before the top's mean,                                flat_timing.
-                while sign-off counts them
+C12   minor     Flat, six port paths miss hold  A third clock balance on    Flat timing F9 (R15 with
+                at FF by up to 9.7 ps (F5),     the routed extraction       R17): passes in both
+                because flat timing counts the  (specification, section     modes at SS and FF, hold
+                ports' budgets from a register  10.2) brings the tiles'     +8.1 ps at FF.
+                55 ps before the top's mean,    registers to the top's
+                while sign-off counts them      mean.
                 from that mean.
+C13   serious   A path from tile 3 into tile 4  Paths into a tile are       F9: setup +13.5 ps at SS
+                read +15.3 ps in the top's own  held to 5 ps plus 5% of     in func.
+                timing and -2.3 ps flat (F8):   the tile's longest clock
+                the view's setup arc keeps the  tree path in the ECO.
+                capturing tile's clock path
+                out of the 5% early derate.
+C14   serious   The ECO and final stages read   The constraints are read    Sign-off S18 on R17.
+                the constraints before the      again after the SPEF in
+                SPEF, so the port budgets       the ECO and final stages.
+                counted from a register chosen
+                without parasitics: R16 read
+                +7.2 ps in the flow and -0.4
+                ps in sign-off S17.
 ====  ========  ==============================  ==========================  ========================

@@ -105,31 +105,33 @@ period), with the same drivers and a load of 4 fF on every output.
 
 core_clock runs at 941 ps in the functional mode and ring_clock at 10 ns, asynchronous to it. In
 the scan shift mode both run at 10 ns. The clock arrival at the block's registers, counted from
-the clock port, is listed in the table below. The figures are those of run R13, from the clock
+the clock port, is listed in the table below. The figures are those of run R17, from the clock
 report, and the run that signs the block off will replace them.
 
 ==========  ====================================  ======  ===============  ==================
 Corner      core_clock registers, min/mean/max    Skew    Port registers   ring_clock mean
 ==========  ====================================  ======  ===============  ==================
-SS          767.9 / 809.7 / 925.8 ps              157.9   -11.1 / +46.2    150.7 ps
-TT          581.4 / 606.3 / 653.7 ps              72.3    -10.3 / +44.2    114.6 ps
-FF          467.6 / 488.4 / 532.3 ps              64.7    -10.4 / +43.8    94.0 ps
+SS          796.2 / 808.3 / 924.8 ps              128.6   -7.3 / +13.9     148.8 ps
+TT          596.7 / 605.6 / 651.8 ps              55.1    -6.9 / +12.4     113.0 ps
+FF          477.3 / 487.9 / 519.3 ps              42.0    -8.8 / +11.8     92.5 ps
 ==========  ====================================  ======  ===============  ==================
 
 The port-register column gives the earliest and latest of the 949 registers that launch or
 capture a core_clock port, against their mean. Sign-off holds them to 5% of the period
-(47.05 ps). The ring_clock port registers lie within 4.3 ps of their mean at every corner.
+(47.05 ps). The ring_clock port registers lie within 6.0 ps of their mean at every corner. The
+latest core_clock registers are the three scan lock-up latches, 112.5 ps after the mean at SS.
 
 The combiner's clock must therefore be balanced to a core_clock that reaches the block's port
-registers about 810 ps after the port at SS (606 ps at TT, 488 ps at FF, run R13), so that the
-budgets of section 3 hold against it. On R13 the tiles' registers stand 6.7 to 61.5 ps before the
-top's mean at SS, against the 30 ps of the specification (section 10.2), and the SRAM leads
-spread over 60.5 ps. The SRAM offsets are aimed at 70 ps ahead at FF against the 50 ps of hold of
-the SRAM's model, which is characterized at the typical corner only, so the margin that they give
-is an estimate.
+registers about 808 ps after the port at SS (606 ps at TT, 488 ps at FF, run R17), so that the
+budgets of section 3 hold against it. On R17 the tiles' registers stand -13.7 to +5.7 ps from
+the top's mean at SS (within the 30 ps of the specification, section 10.2), and the SRAM leads
+lie between 128.1 and 144.6 ps at SS and between 84.9 and 87.5 ps at FF. The SRAM leads are set
+against the 50 ps of hold of the SRAM's model, which is characterized at the typical corner only,
+so the margin that they give is an estimate.
 
-The clock trunk to the tiles meets the 60 ps slew limit on R13. Eighteen pins of the top's
-register tree, on one net, read up to 152.8 ps at SS. This is an open item of the release.
+Every pin of the top's clock tree meets the 60 ps slew limit on R17 (worst 52.1 ps at SS). At FF
+the tile clock pins spread 30.2 ps against the 25 ps of the specification (19.4 ps at SS); this
+is an open item of the release.
 
 The top's repair holds the slew at every tile input pin to at most 80 ps at the slow corner. The
 tile is timed with an 80 ps edge at every input but its clock, and its views carry 80 ps as each

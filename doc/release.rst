@@ -9,9 +9,11 @@ Kitale-ICE 1.0 is the first hand-off of the block for chip integration: the inte
 covariance estimator kitale_ice on ASAP7 at 1.0625 GHz (941 ps), eight copies of the hardened
 tile kitale_tile under a top level with ten fakeram_256x128 SRAMs. The release is built from
 one commit, and its figures come from the closure run, a make signoff from a clean checkout of
-that commit. Until that run is recorded, the figures below are those of the runs of record, tile
-R6 and top R10, each marked with its run, and the places that the closure run fills are marked
-"closure run".
+that commit. Until that run is recorded, the figures below are those of earlier runs, tile R6 and
+top R10, each marked with its run, and the places that the closure run fills are marked "closure
+run". The current runs of record are tile R15 (sign-off S16) and top R17 (sign-off S18), whose
+figures stand in the README and in runs/r14_r17_top_clock.rst; these notes take them over when
+the release is cut.
 
 =====================  ====================================================
 Item                   Value

@@ -49,6 +49,16 @@ S13  1cdc6ed      kitale_ice   sign-off, stopped   n/a          n/a        -7.7 
 R13  0122ded+     kitale_ice   routed, ECO, GDS    +19.7        0          +3.9 (FF)   0         0    n/a         r12_r13_top_route.rst
 F7   0122ded+     both         flat timing, modes  +16.3        0          -30.4       n/a       n/a  n/a         r12_r13_top_route.rst
 S14  0122ded+     kitale_ice   sign-off PASS       +25.3        n/a        +2.6        n/a       n/a  n/a         r12_r13_top_route.rst
+R14  ded660c      kitale_ice   routed, ECO, GDS    +13.7        0          +4.7 (FF)   0         0    n/a         r14_r17_top_clock.rst
+F8   ded660c      both         flat timing, modes  -2.3         -2.3       +5.8 (FF)   n/a       n/a  n/a         r14_r17_top_clock.rst
+R15  c74dab9      kitale_tile  routed, GDS         +20.9        0          +6.2 (FF)   0         0    8,228       r14_r17_top_clock.rst
+S15  c74dab9      kitale_tile  sign-off PASS       +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       r14_r17_top_clock.rst
+S16  777e1cf      kitale_tile  sign-off PASS       +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       r14_r17_top_clock.rst
+R16  0882a40+     kitale_ice   routed, ECO, GDS    +7.2         0          +8.4 (FF)   0         0    n/a         r14_r17_top_clock.rst
+S17  0882a40+     kitale_ice   sign-off FAIL       -0.4         n/a        n/a         n/a       n/a  n/a         r14_r17_top_clock.rst
+R17  777e1cf      kitale_ice   routed, ECO, GDS    +7.7         0          +8.4 (FF)   0         0    n/a         r14_r17_top_clock.rst
+S18  777e1cf      kitale_ice   sign-off PASS       +7.4         n/a        +10.7 (FF)  n/a       n/a  n/a         r14_r17_top_clock.rst
+F9   777e1cf      both         flat timing, modes  +13.5        0          +8.1 (FF)   n/a       n/a  n/a         r14_r17_top_clock.rst
 ===  ===========  ===========  ==================  ===========  =========  ==========  ========  ===  ==========  ====================
 
 RTL freeze
