@@ -20,7 +20,9 @@ from a clean checkout gives SIGNOFF PASS at both levels and every own script pas
   the top (runs R16 and R17) as that clone was fast-forwarded to commit 777e1cf. The tile's flow
   files are the same at both commits, and at commit 777e1cf make has nothing left to rebuild. The
   steps of `make signoff` then ran in that clone, as separate make and `signoff run` calls, not as
-  one `make signoff`.
+  one `make signoff`. On the way the top's global-route stage stopped once (DPL-0036), and R16
+  missed sign-off S17 by 0.4 ps on a port path that the ECO had timed before its SPEF; both were
+  fixed in the flow and the stages after them ran again (R17).
 - Tile R15: sign-off S16 (`make tile-signoff`) reads SIGNOFF PASS kitale_tile, 28 checks. Its
   scan shift, clock report (every corner and mode) and routed floorplan check pass.
 - Top R17: sign-off S18 (`signoff run signoff/kitale_ice.toml -j 6 --record`) reads SIGNOFF PASS kitale_ice, 29 checks (lock, drc, lvs, slack 48 of 48, clocks, ir and the three goals among them; setup +7.4 ps, hold +10.7 ps at FF, IR drop 1.31%, 283.1 mW, port-register skew 13.9 ps against 47.05 ps); runs/signoff.csv holds its figures.
@@ -84,6 +86,7 @@ and are estimates.
 | Top clock report | passes at SS and TT, fails at FF on the tile pin spread (pending row top_clock_report) |
 | Flat timing F9 (R15 with R17) | passes in both modes at SS and FF |
 | `make signoff` from a clean checkout | its steps ran in one clean clone as separate calls (above); not yet as one run |
+| Hand-off (`make handoff`) | built in that clone at commit 9e48bc3 from R15/S16 and R17/S18; all 19 views read back |
 | RTL freeze | declared at 81bab48 |
 
 Every open item stands in signoff/pending with its figure, including the project's own scripts
