@@ -38,12 +38,53 @@ ci:
 # Both levels to GDS, the sign-off command at each level (tile first, since
 # the top reads its views), and the project's own scripts. Takes hours, so it
 # runs outside CI. Every step runs even when one before it fails, and the
-# target fails if any did.
-.PHONY: signoff xcheck
+# target fails if any did. The sign-off command records its figures in
+# runs/signoff.csv (--record).
+#
+# Three phases: the tile to its views; then the top's build beside the
+# tile's sign-off and checks; then the top's sign-off beside the top's own
+# checks. Each branch runs its steps in order; the flow at THREADS and the
+# sign-off command at SIGNOFF_CORES beside it keep within the 15 cores.
+.PHONY: signoff signoff-tile-branch signoff-top-build signoff-top-checks signoff-top-command xcheck
 
-SIGNOFF_STEPS = tile-signoff tile-scan-shift tile-clock-report tile-check-routed \
-                top-signoff top-clock-report top-check-routed top-tile-pin-slew top-scan-shift \
-                flat-timing vt-share xcheck
+SIGNOFF_RECORD ?=
+SIGNOFF_CORES  ?= 6
+
+SIGNOFF_TILE_STEPS = tile-signoff tile-scan-shift tile-clock-report tile-check-routed
+SIGNOFF_TOP_STEPS  = top-clock-report top-check-routed top-tile-pin-slew top-scan-shift \
+                     flat-timing vt-share xcheck
+
+define run_steps
+	status=0; \
+	for step in $(1); do \
+	  $(MAKE) $$step SIGNOFF_RECORD=$(SIGNOFF_RECORD) SIGNOFF_CORES=$(SIGNOFF_CORES) \
+	    || { echo "make signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+endef
+
+signoff-tile-branch:
+	$(call run_steps,$(SIGNOFF_TILE_STEPS))
+
+signoff-top-build:
+	$(call run_steps,top-finish)
+
+signoff-top-command:
+	$(call run_steps,top-signoff)
+
+signoff-top-checks:
+	$(call run_steps,$(SIGNOFF_TOP_STEPS))
+
+signoff:
+	@echo "make signoff: start $$(date -u +%FT%TZ) at $$(git rev-parse --short HEAD)"
+	status=0; \
+	$(MAKE) tile-all || { echo "make signoff: tile-all failed"; status=1; }; \
+	$(MAKE) -j 2 signoff-tile-branch signoff-top-build SIGNOFF_RECORD=--record SIGNOFF_CORES=$(SIGNOFF_CORES) \
+	  || status=1; \
+	$(MAKE) -j 2 signoff-top-command signoff-top-checks SIGNOFF_RECORD=--record SIGNOFF_CORES=$(SIGNOFF_CORES) \
+	  || status=1; \
+	echo "make signoff: end $$(date -u +%FT%TZ), status $$status"; \
+	exit $$status
 
 xcheck:
 	sh tests/xcheck/run.sh
@@ -61,9 +102,3 @@ top-scan-shift: $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.odb
 vt-share: $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.odb
 	python3 tests/netlist/vt_share.py $(TILE_BUILD)/6_final.v $(TOP_BUILD)/6_final.v
 
-signoff:
-	status=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) $$step || { echo "make signoff: $$step failed"; status=1; }; \
-	done; \
-	exit $$status

@@ -29,6 +29,10 @@ set reports $top_build/reports
 
 # The routed top's extraction, from a session of its own
 read_spef $top_build/5_2_route.spef
+# The port budgets count from the register nearest the mean clock arrival,
+# found when the constraints are read, so they are read again with the
+# parasitics in, as in the ECO swaps and the sign-off command.
+read_stage_constraints
 timing_summary "extracted, before the clock balance"
 
 set block [ord::get_db_block]

@@ -17,6 +17,10 @@ set reports $top_build/reports
 
 # The extraction after the clock balance, from a session of its own
 read_spef $top_build/5_3_clock.spef
+# The port budgets count from the register nearest the mean clock arrival,
+# found when the constraints are read, so they are read again with the
+# parasitics in, as in the ECO swaps and the sign-off command.
+read_stage_constraints
 timing_summary "extracted, before hold repair"
 
 # Registers that the routed clock leaves short of hold get a buffer in front

@@ -329,7 +329,7 @@ top-design:
 # The clock report and the routed floorplan check are steps of make signoff
 # of their own, so that a miss there does not keep the command from running.
 top-signoff: top-finish
-	signoff run signoff/kitale_ice.toml -j 6
+	signoff run signoff/kitale_ice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 # The early run times the tile's ports through the same tile views as the
 # flow. Until the tile hands over its own, the placed tile's slow view

@@ -211,4 +211,4 @@ tile-scan-shift: $(TILE_BUILD)/6_final.odb
 	tests/scan/run.sh $(TILE_BUILD)/6_final.v
 
 tile-signoff: tile-all
-	signoff run signoff/kitale_tile.toml -j 8
+	signoff run signoff/kitale_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
