@@ -13,6 +13,19 @@ TOP_TCL    = flow/kitale_ice/views.tcl
 # after scan stitching.
 # The tile's own views are not remade from here, since that would route it.
 TILE_PLACED = build/kitale_tile/3_4_scan.odb
+# Both names are exported to the flow's scripts, so a make called from a
+# recipe inherits the choice of the make above it. make signoff starts
+# before the tile has views and calls the top's build once it has them,
+# so a value from the environment is decided again here. (The first make
+# signoff at commit f9ffda5 built the top against the placed tile's views
+# for that reason, and stopped at the clock tree stage, whose balance needs
+# the routed tile's clock paths.)
+ifeq ($(origin TILE_ABSTRACT),environment)
+undefine TILE_ABSTRACT
+endif
+ifeq ($(origin TILE_SLOW_LIB),environment)
+undefine TILE_SLOW_LIB
+endif
 ifneq ($(wildcard build/kitale_tile/kitale_tile.lef),)
 TILE_ABSTRACT ?= build/kitale_tile/kitale_tile.lef
 TILE_SLOW_LIB ?= build/kitale_tile/kitale_tile_slow.lib
