@@ -105,40 +105,44 @@ period), with the same drivers and a load of 4 fF on every output.
 
 core_clock runs at 941 ps in the functional mode and ring_clock at 10 ns, asynchronous to it. In
 the scan shift mode both run at 10 ns. The clock arrival at the block's registers, counted from
-the clock port, is listed in the table below. The figures are those of run R17, from the clock
-report, and the run that signs the block off will replace them.
+the clock port, is listed in the table below. The figures are those of run R20, the top of the
+closure run Z1, from its clock report.
 
 ==========  ====================================  ======  ===============  ==================
 Corner      core_clock registers, min/mean/max    Skew    Port registers   ring_clock mean
 ==========  ====================================  ======  ===============  ==================
-SS          796.2 / 808.3 / 924.8 ps              128.6   -7.3 / +13.9     148.8 ps
-TT          596.7 / 605.6 / 651.8 ps              55.1    -6.9 / +12.4     113.0 ps
-FF          477.3 / 487.9 / 519.3 ps              42.0    -8.8 / +11.8     92.5 ps
+SS          782.0 / 800.5 / 917.5 ps              135.4   -7.8 / +12.4     148.7 ps
+TT          591.8 / 600.1 / 646.2 ps              54.4    -7.2 / +10.9     112.8 ps
+FF          476.3 / 483.9 / 502.5 ps              26.1    -7.4 / +10.5     92.4 ps
 ==========  ====================================  ======  ===============  ==================
 
 The port-register column gives the earliest and latest of the 949 registers that launch or
 capture a core_clock port, against their mean. Sign-off holds them to 5% of the period
-(47.05 ps). The ring_clock port registers lie within 6.0 ps of their mean at every corner. The
-latest core_clock registers are the three scan lock-up latches, 112.5 ps after the mean at SS.
+(47.05 ps). The ring_clock port registers lie within 5.9 ps of their mean at every corner. The
+latest core_clock registers are the three scan lock-up latches on core_clock, 112.7 to 117.0 ps
+after the mean at SS (42.6 to 46.1 ps at TT, 14.8 to 18.0 ps at FF); they pass scan data only.
 
 The combiner's clock must therefore be balanced to a core_clock that reaches the block's port
-registers about 808 ps after the port at SS (606 ps at TT, 488 ps at FF, run R17), so that the
-budgets of section 3 hold against it. On R17 the tiles' registers stand -13.7 to +5.7 ps from
-the top's mean at SS (within the 30 ps of the specification, section 10.2), and the SRAM leads
-lie between 128.1 and 144.6 ps at SS and between 84.9 and 87.5 ps at FF. The SRAM leads are set
-against the 50 ps of hold of the SRAM's model, which is characterized at the typical corner only,
-so the margin that they give is an estimate.
+registers about 801 ps after the port at SS (601 ps at TT, 485 ps at FF, run R20), so that the
+budgets of section 3 hold against it. On R20 the tiles' registers stand -14.0 to +5.2 ps from
+the top's mean at SS, -3.7 to +6.1 ps at TT and -0.6 to +15.6 ps at FF (within the 30 ps of the
+specification, section 10.2), and the tile clock pins spread 19.2, 9.8 and 16.2 ps (25 ps). The
+SRAM leads lie between 121.0 and 132.7 ps at SS and between 73.0 and 87.4 ps at FF. The SRAM
+leads are set against the 50 ps of hold of the SRAM's model, which is characterized at the
+typical corner only, so the margin that they give is an estimate.
 
-Every pin of the top's clock tree meets the 60 ps slew limit on R17 (worst 52.1 ps at SS). At FF
-the tile clock pins spread 30.2 ps against the 25 ps of the specification (19.4 ps at SS); this
-is an open item of the release.
+Every pin of the top's clock tree meets the 60 ps slew limit on R20 (worst 49.4 ps at SS, 43.9 ps
+at TT, 43.3 ps at FF), and the top's clock report passes every target of the specification at
+every corner in both modes.
 
 The top's repair holds the slew at every tile input pin to at most 80 ps at the slow corner. The
 tile is timed with an 80 ps edge at every input but its clock, and its views carry 80 ps as each
 such pin's max_transition, because the views give the input constraints as scalars: a slower edge
 at a tile pin would be unseen by the top's timing and by the SoC's timing of the hand-off views.
-Before this budget, a check session on R10 at SS counted 394 of the tiles' 3,373 data input pins
-above 100 ps, and flat timing F5 missed two tile-to-tile paths by up to 28.6 ps.
+On R20 the worst tile input pin sees 62.5 ps at SS in both modes (u_tile_1/forward_in_data[32],
+driven by tile 0), 10 of the 3,103 measured pins are over 60 ps and none over 80 ps; 153 pins
+are tied. Before this budget, a check session on R10 at SS counted 394 of the tiles' 3,373 data
+input pins above 100 ps, and flat timing F5 missed two tile-to-tile paths by up to 28.6 ps.
 
 In the scan shift mode the block tolerates up to half the shift period (5 ns) of skew between
 the core_clock and ring_clock ports in either direction, because every change of clock along a
@@ -172,15 +176,16 @@ reset against traffic (section 7).
 6 Scan
 ======
 
-Scan is full, with 16 chains of 3,484 to 3,486 scan flip-flops (55,753 in all, run R10). Chain c
-enters at scan_in[c], runs through chain c mod 2 of tile c / 2 (3,394 flip-flops, run R6), then
-through 90 to 92 of the top's registers, and ends at scan_out[c] on a core_clock register. Chains
-14 and 15 also hold the 99 ring_clock registers, each behind a lock-up latch at the change of
-clock and returning through a second one. ASAP7's scan flip-flop has only an inverted output, so
-every flip-flop inverts the shifted data. The chain order is written by the scan stitching stage
-of the flow, and the scan shift simulations of both levels (make tile-scan-shift and
-make top-scan-shift) shift through every chain of the final netlists, the top's with the two
-clocks 1 ns apart in each direction. Both pass on runs R6 and R10.
+Scan is full, with 16 chains of 3,484 or 3,485 scan flip-flops (55,753 in all, run R20). Chain c
+enters at scan_in[c], runs through chain c mod 2 of tile c / 2 (3,394 flip-flops, run R19), then
+through 90 or 91 of the top's registers, and ends at scan_out[c] on a core_clock register. Chains
+0, 1 and 14 also hold the 99 ring_clock registers, 33 each, each group behind a lock-up latch at
+the change of clock and returning through a second one. ASAP7's scan flip-flop has only an
+inverted output, so every flip-flop inverts the shifted data. The chain order is written by the
+scan stitching stage of the flow, and the scan shift simulations of both levels (make
+tile-scan-shift and make top-scan-shift) shift through every chain of the final netlists, the
+top's with the two clocks 1 ns apart in each direction. Both pass in the closure run Z1 (runs R19
+and R20).
 
 For scan shift, scan_enable and test_mode are held high and both clocks run at 10 ns.
 
@@ -193,18 +198,24 @@ y = 25, 75, 125 um and so on to 325 um, and VSS landings at y = 50, 100 um and s
 Sign-off feeds each landing as five points 2.5 um apart, 385 points a rail, with ideal supplies.
 
 Static IR drop is at most 2% of 0.7 V per rail, shared as 0.3% inside the tiles and 1.7% at the
-top, because the drops of the two levels add. The drops as built are listed in the table below.
-The top's figures rest on an estimated 2.0 mW for each SRAM, whose model is typical-only, so they
-are estimates.
+top, because the drops of the two levels add. The drops as built are listed in the table below,
+from the sign-off runs of the closure run Z1. The top's figures count each tile at the power of
+its own sign-off run and each SRAM at what its Liberty states; that model is typical-only, so the
+top's figures are estimates.
 
 ===========  ======  ===================  ===================  ==================  ===========
 Level        Share   VDD                  VSS                  Power               Run
 ===========  ======  ===================  ===================  ==================  ===========
-kitale_tile  0.3%    0.177% (1.24 mV)     0.172% (1.20 mV)     28.2 mW a tile      S6b on R6
-kitale_ice   1.7%    1.26% (8.82 mV)      1.30% (9.13 mV)      281.5 mW, estimate  S11 on R10
+kitale_tile  0.3%    0.156% (1.09 mV)     0.136% (0.96 mV)     28.35 mW a tile     S20 on R19
+kitale_ice   1.7%    1.267% (8.87 mV)     1.312% (9.18 mV)     283.1 mW, estimate  S21 on R20
 ===========  ======  ===================  ===================  ==================  ===========
 
-The block draws about 281.5 mW on the sustained workload (S11, estimate), about 400 mA a rail.
+The block draws about 283.1 mW on the sustained workload (S21, TT, estimate), about 404 mA a
+rail: 226.8 mW in the eight tiles (80.1%), about 49.9 mW in the ten SRAMs (17.6%, estimate) and
+6.4 mW in the top's own cells (2.2%). The activity of both levels comes from the bench's workload
+run, with every pin annotated (the tile's 209,915 and the top's 47,835), and from a run without
+cell delays, so glitch power is left out. The worst drops lie at tile 3 (VSS) and tile 5 (VDD),
+and inside the tile under its clock buffers.
 Drop in the SoC's grid above the landings is outside the block's 2%.
 
 8 What the SoC provides

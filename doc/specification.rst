@@ -659,7 +659,7 @@ The block is a rectangle of 542.592 x 360.720 um (1.50:1), drawn below with sout
 The outline was fixed at RTL freeze from the measured tile, which its own floorplan script sizes
 from the cell area at 58% starting utilization. Every size and position in this section is
 computed by the floorplan scripts from the rules given here, and the figures are those of the
-routed databases of record, run R6 (tile) and run R10 (top).
+routed databases of record, run R19 (tile) and run R20 (top), both built by the closure run Z1.
 
 ::
 
@@ -691,13 +691,13 @@ power.
 -----------------
 
 The tile's floorplan script computes the outline from the cell area of the synthesized netlist
-after the scan swap. Its steps are listed in the table below with the figures of run R6.
+after the scan swap. Its steps are listed in the table below with the figures of run R19.
 
 =====================  ===================  ======================================================
 Quantity               Value                Derivation
 =====================  ===================  ======================================================
 Cell area              7,443.4 um2          56,459 synthesized cells after the scan swap
-Core area              12,833.4 um2         cell area / 0.58
+Core area              12,833.5 um2         cell area / 0.58
 Core height            160.21 um            sqrt(2 x core area)
 Least core height      113.26 um            SRAM 84.0 + 2 x 1.0 gap + 284 pins x 0.096 above it
 Core width             80.10 um             core area / core height
@@ -722,7 +722,7 @@ outline (section 11.3). A square tile of the same area would give an outline of 
 --------------
 
 Every tile pin is on M4, on the west or the east edge. The pins are listed in the table below
-from south to north, with their heights in the tile of run R6 in R0.
+from south to north, with their heights in the tile of run R19 in R0.
 
 =====================================  ==========  ==================  ===================
 Pins                                   Edge        y (um)              Rule
@@ -778,7 +778,7 @@ west column never takes less than 43.2 um, with which the tile array would give 
 1.38:1, so it takes the width that the 3:2 outline leaves.
 
 The macros stand as listed in the table below, for column c = 0 to 3 (lower-left corner of each
-placed outline, run R10). Every macro is fixed, and the gap between each store and its tile is a
+placed outline, run R20). Every macro is fixed, and the gap between each store and its tile is a
 placement blockage that carries only the store nets.
 
 ===============  ===============  =================  ========  ===========
@@ -817,7 +817,7 @@ Inside the tile, the boundary and rotation units are bit-sliced arrays. The plac
 every pipeline register of both units on a computed site, with slice columns in bit order along x
 and pipeline stages along y, and each register stays within 1 um of its site after legalization
 and in the routed tile. Direction nets run along a stage row across every slice, so their buffers
-go in the same stage row. In the routed tile of run R6 the 3,843 scripted registers stand at most
+go in the same stage row. In the routed tile of run R19 the 3,843 scripted registers stand at most
 0.000 um from their sites.
 
 11.6 Cell counts
@@ -825,29 +825,29 @@ go in the same stage row. In the routed tile of run R6 the 3,843 scripted regist
 
 The plan sized the tile at 25,000 cells and the top's own logic at 14,000, about 214,000 cells in
 the block. The counts as built are listed in the table below, from the synthesized and final
-netlists of runs R6 and R10. They count standard cells only, without macros and without the
+netlists of runs R19 and R20. They count standard cells only, without macros and without the
 physical-only tap cells.
 
 =======================  ========  ============  ========  ========
 Level                    Plan      Synthesized   Routed    Run
 =======================  ========  ============  ========  ========
-kitale_tile              25,000    56,459        64,247    R6
-kitale_ice, own cells    14,000    7,278         11,986    R10
-Block, 8 tiles and top   214,000   458,950       525,962   R6, R10
+kitale_tile              25,000    56,459        64,717    R19
+kitale_ice, own cells    14,000    7,278         13,326    R20
+Block, 8 tiles and top   214,000   458,950       531,062   R19, R20
 =======================  ========  ============  ========  ========
 
 The routed cells fall into the classes listed in the table below.
 
 =============================  ==================  =================
-Class                          kitale_tile (R6)    kitale_ice (R10)
+Class                          kitale_tile (R19)   kitale_ice (R20)
 =============================  ==================  =================
-Flip-flops and latches         6,788               1,457
+Flip-flops and latches         6,788               1,459
 Clock gates                    65                  0
-Hold buffers                   5,817               2,456
-Other buffers and inverters    11,377              3,588
+Hold buffers                   6,250               1,590
+Other buffers and inverters    11,420              5,792
 Tie cells                      0                   159
-Logic                          40,200              4,326
-Total                          64,247              11,986
+Logic                          40,194              4,326
+Total                          64,717              13,326
 =============================  ==================  =================
 
 The tile is 2.3 times its estimate at synthesis, with no function cut and nothing added. The
@@ -858,16 +858,16 @@ CORDIC stages hold 160 add/subtract units of 22 bits (32 micro-rotation stages i
 unit and 48 in the rotation unit, two each), which synthesis maps to prefix adders to meet the
 period, and with the eight compensations and the bank multiplexers they make up the logic.
 CONTEXT_GROUPS stays at 2, the low end of its range and the value nearest the estimate. Routing
-added 7,788 cells to the synthesized tile. Of the 5,817 hold buffers, about 3,900 sit on scan
-links between neighbouring flip-flops (traced on the final netlist of R6), and the clock tree
-takes 1,677 cells.
+added 8,258 cells to the synthesized tile. Of the 6,250 hold buffers, 3,963 sit on scan links
+between neighbouring flip-flops (traced on the final netlist of R19), and the clock tree takes
+1,701 cells.
 
 The top's own logic holds 1,453 flip-flops (584 in the readout control, of which 512 form its
 four-word output buffer, 419 in the feeder and 210 on the fold loop) and no arithmetic beyond
-counters, so it came to about half its estimate. Routing added 4,708 cells: 2,456 hold buffers,
-2,091 buffers of the clock tree, the long wires across the die and the ports, 159 tie cells (129
-of them on tile 7's unused readout input) and the 4 lock-up latches of the scan chains. The block
-as a whole holds 2.5 times the cells of the plan.
+counters, so it came to about half its estimate. Routing added 6,048 cells: 1,590 hold buffers,
+4,295 buffers and inverters of the clock tree, the long wires across the die and the ports, 157
+tie cells (159 in all, 129 of them on tile 7's unused readout input) and the 6 lock-up latches of
+the scan chains. The block as a whole holds 2.5 times the cells of the plan.
 
 12 Power
 ========
@@ -896,9 +896,9 @@ Well taps stand every 25 um in alternate rows. The first routed tile (run R3), w
 5.4 um set from one edge, read 0.349% on VDD and 0.369% on VSS at 28.0 mW. Its drop lay at the
 right and top edges, where the rails ran 4.3 um beyond the last strap, and under the large clock
 buffers, so in the M1 and M2 rails and the M5 straps. Halving the M5 pitch and centring both
-strap sets halves both, and the tile of record reads 0.177% (section 12.3).
+strap sets halves both, and the tile of record reads 0.156% (section 12.3).
 
-The tile's power in its sign-off run (28.2 mW on the sustained workload, run S6b) is 2.8 times
+The tile's power in its sign-off run (28.35 mW on the sustained workload, run S20) is 2.8 times
 the plan's estimate of 10 mW, which puts the tile array at 2.1 W/mm2 against 1.4 W/mm2.
 
 12.2 Top grid
@@ -931,23 +931,24 @@ and a tile's VDD pins are M6 straps 82.5 um long whose middles lay up to 5 um fr
 strap. Repeated on R9's database with one change each, the analysis placed the drop in M6 to M8.
 M7 and M8 were therefore made twice as dense, and the tile grid puts one VDD and one VSS M7 strap
 0.328 um either side of each tile's centre line, which holds in both orientations. This grid read
-1.21% over R9's routed database, and the top of record reads 1.26% (section 12.3).
+1.21% over R9's routed database, and the top of record reads 1.31% (section 12.3).
 
 12.3 Feed points and drop
 -------------------------
 
 The sign-off analysis feeds each rail at 385 points: eleven M9 straps, seven landings on each
 (VDD centred at y = 25 + 50m um, VSS at y = 50 + 50m um, m = 0 to 6), and five points 2.5 um
-apart along each 10 um landing. The drops at both levels are listed in the table below. The
-top's power counts every tile at its own 28.2 mW and every SRAM at an estimated 2.0 mW, whose
-Liberty is typical-only, so the top's figures and the sums are estimates.
+apart along each 10 um landing. The drops at both levels are listed in the table below, from the
+sign-off runs of the closure run Z1. The top's power counts every tile at its own 28.35 mW and
+every SRAM at what its Liberty states (about 5.0 mW each on the workload), whose Liberty is
+typical-only, so the top's figures and the sums are estimates.
 
 =================  ======  ===================  ===================  ==================  ===========
 Level              Limit   VDD                  VSS                  Power               Run
 =================  ======  ===================  ===================  ==================  ===========
-kitale_tile        0.3%    0.177% (1.24 mV)     0.172% (1.20 mV)     28.2 mW             S6b on R6
-kitale_ice         1.7%    1.26% (8.82 mV)      1.30% (9.13 mV)      281.5 mW, estimate  S11 on R10
-Sum of the levels  2.0%    1.44%, estimate      1.48%, estimate      n/a                 n/a
+kitale_tile        0.3%    0.156% (1.09 mV)     0.136% (0.96 mV)     28.35 mW            S20 on R19
+kitale_ice         1.7%    1.267% (8.87 mV)     1.312% (9.18 mV)     283.1 mW, estimate  S21 on R20
+Sum of the levels  2.0%    1.42%, estimate      1.45%, estimate      n/a                 n/a
 =================  ======  ===================  ===================  ==================  ===========
 
 The top's worst points lie at tiles 5 and 3 (VDD at tile 5, VSS at tile 3), and the tile's under

@@ -59,6 +59,16 @@ S17  0882a40+     kitale_ice   sign-off FAIL       -0.4         n/a        n/a  
 R17  777e1cf      kitale_ice   routed, ECO, GDS    +7.7         0          +8.4 (FF)   0         0    n/a         r14_r17_top_clock.rst
 S18  777e1cf      kitale_ice   sign-off PASS       +7.4         n/a        +10.7 (FF)  n/a       n/a  n/a         r14_r17_top_clock.rst
 F9   777e1cf      both         flat timing, modes  +13.5        0          +8.1 (FF)   n/a       n/a  n/a         r14_r17_top_clock.rst
+Z0   f9ffda5      both         stopped at top CTS  n/a          n/a        n/a         n/a       n/a  n/a         z1_make_signoff.rst
+R19  f9ffda5      kitale_tile  routed, GDS         +20.9        0          +6.2 (FF)   0         0    8,228       z1_make_signoff.rst
+S19  f9ffda5      kitale_tile  sign-off PASS       +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       z1_make_signoff.rst
+Z1   515c24e      both         make signoff        n/a          n/a        n/a         n/a       n/a  n/a         z1_make_signoff.rst
+S20  515c24e      kitale_tile  sign-off PASS       +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       z1_make_signoff.rst
+R20  515c24e      kitale_ice   routed, ECO, GDS    +16.7        0          +4.5 (FF)   0         0    1,758       z1_make_signoff.rst
+S21  515c24e      kitale_ice   sign-off PASS       +17.0        n/a        +5.1 (FF)   n/a       n/a  1,758       z1_make_signoff.rst
+F10  515c24e      both         flat timing, modes  +20.9        0          +3.1 (FF)   n/a       n/a  n/a         z1_make_signoff.rst
+S22  515c24e      kitale_tile  release bars PASS   +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       z1_make_signoff.rst
+S23  515c24e      kitale_ice   release bars PASS   +17.0        n/a        +5.1 (FF)   n/a       n/a  1,758       z1_make_signoff.rst
 ===  ===========  ===========  ==================  ===========  =========  ==========  ========  ===  ==========  ====================
 
 RTL freeze

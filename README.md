@@ -8,33 +8,46 @@ of one hardened tile (kitale_tile). The top level (kitale_ice) holds the snapsho
 sequencer, the factor readout, the configuration ring and ten fakeram_256x128 SRAMs. The target is
 ASAP7.
 
-![routed top level of run R17: west column with the snapshot buffers and top logic, eight tiles with their factor stores](runs/images/kitale_ice_routed.png)
+![routed top level of run R20: west column with the snapshot buffers and top logic, eight tiles with their factor stores](runs/images/kitale_ice_routed.png)
 
-The placed and routed layouts of run R17 (top) and run R15 (tile) are in runs/images.
+The placed and routed layouts of run R20 (top) and run R19 (tile) are in runs/images.
 
-**The design is not signed off.** The specification calls it signed off when one `make signoff`
-from a clean checkout gives SIGNOFF PASS at both levels and every own script passes. What was run
-(runs/r14_r17_top_clock.rst; figures from the runs named, all listed in runs/runs.rst):
+**Sign-off status.** In the closure run Z1 both levels read SIGNOFF PASS from the sign-off
+command (kitale_tile S20, 27 checks; kitale_ice S21, 29 checks) and every one of the project's own
+scripts passes; `make signoff` ended with status 0. The specification also asks that run to start
+from an empty build folder. Z1 started with the tile (R19) that the first attempt Z0 had built in
+the same clone about half an hour before, from tile inputs that are the same at both commits; the
+top and every sign-off step ran in Z1. That condition therefore stays open in signoff/pending
+(make_signoff_one_run), with the six listed mutant survivors (mutant_survivors).
 
-- Both levels were built by make in one clean clone of main: the tile (run R15) at commit c74dab9,
-  the top (runs R16 and R17) as that clone was fast-forwarded to commit 777e1cf. The tile's flow
-  files are the same at both commits, and at commit 777e1cf make has nothing left to rebuild. The
-  steps of `make signoff` then ran in that clone, as separate make and `signoff run` calls, not as
-  one `make signoff`. On the way the top's global-route stage stopped once (DPL-0036), and R16
-  missed sign-off S17 by 0.4 ps on a port path that the ECO had timed before its SPEF; both were
-  fixed in the flow and the stages after them ran again (R17).
-- Tile R15: sign-off S16 (`make tile-signoff`) reads SIGNOFF PASS kitale_tile, 28 checks. Its
-  scan shift, clock report (every corner and mode) and routed floorplan check pass.
-- Top R17: sign-off S18 (`signoff run signoff/kitale_ice.toml -j 6 --record`) reads SIGNOFF PASS kitale_ice, 29 checks (lock, drc, lvs, slack 48 of 48, clocks, ir and the three goals among them; setup +7.4 ps, hold +10.7 ps at FF, IR drop 1.31%, 283.1 mW, port-register skew 13.9 ps against 47.05 ps); runs/signoff.csv holds its figures.
-  The routed floorplan check (18 of 18), the tile input pin slew (worst 62.5 ps), the scan shift
-  simulation, flat timing F9 (both modes, SS and FF), the SLVT share and the four-state check
-  pass. The top's clock report passes at SS and TT and fails at FF in both modes: the tile clock
-  pins spread 30.2 ps there against the specification's 25 ps (19.4 ps at SS).
-- The clock balance now sets the tile padding at both corners. Trial R18, its clock ECO stage
-  alone on R16's routed database, reads tile pins spread 22.4 ps at SS and 19.3 ps at FF, and the
-  clock report passes at SS and FF in func; that change is in no signed-off run. The next step is one `make signoff` from
-  a clean checkout, which rebuilds both levels with it.
-- Every open item stands in signoff/pending with its figure.
+All figures below come from the closure run Z1: one `make THREADS=8 signoff` in a clean checkout
+of commit 515c24e, recorded in runs/z1_make_signoff.rst (tile run R19, tile sign-off S20, top run
+R20, top sign-off S21, flat timing F10), with the release-bar runs S22 and S23 on the same build.
+Release 1.0 is the commit that adds to 515c24e these records, the documents, the open-items list
+(signoff/pending) and the hand-off's default run names (top.mk), and changes no input of a build
+step or of a sign-off check.
+
+- A first attempt (Z0, commit f9ffda5) built the tile (R19) and signed it off (S19, SIGNOFF PASS),
+  and stopped at the top's clock tree stage: make signoff had exported the placed tile's views to
+  every make below it before the tile had its own. Commit 515c24e decides the views again in each
+  make; Z1 then ran in the same clone, the tile up to date and the top built from synthesis.
+- Tile R19 is byte-identical in its netlists and views to the earlier R15. Sign-off S20 reads
+  SIGNOFF PASS kitale_tile, 27 checks passed and its figures recorded; the tile's scan shift,
+  clock report (every corner and mode) and routed slice check pass.
+- Top R20: sign-off S21 (`signoff run signoff/kitale_ice.toml -j 6 --record`, inside make signoff)
+  reads SIGNOFF PASS kitale_ice, 29 checks passed and its figures recorded in runs/signoff.csv:
+  setup +17.0 ps at SS, hold +5.1 ps at FF (+26.3 ps at SS), IR drop 1.31% VSS and 1.27% VDD at
+  283.1 mW, port-register skew 12.4 ps in func against 47.05 ps, DRC 0 on 407 sampled windows, LVS (metal
+  traced to pins) clean. The flow closed setup with 100 SLVT swaps after routing (-44.7 ps to
+  +16.7 ps on snapshot_valid's paths into the feeder) and hold with one buffer.
+- The project's own scripts all pass in Z1: both scan shift simulations, both clock reports (every
+  corner and mode; the top's every group target of specification section 10.2), the routed
+  floorplan and slice checks, the tile input pin slew (worst 62.5 ps against 80 ps), flat timing
+  F10 (both modes at SS and FF), the SLVT share and the four-state check.
+- The release bars (`signoff run ... --release`, each in its own output folder, on Z1's build at
+  515c24e) pass at both levels: S22 reads SIGNOFF PASS kitale_tile, 28 checks, and S23 SIGNOFF
+  PASS kitale_ice, 30 checks, its record check comparing 21 figures with runs/signoff.csv as S21
+  wrote it.
 
 RTL freeze is declared at commit 81bab48. One RTL change followed it, with its reason from run
 R7's timing report: each tile's fetch strobe passes one more register in the channel (commit
@@ -46,28 +59,29 @@ R7's timing report: each tile's fetch strobe passes one more register in the cha
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup, SS, extracted | 941 ps, WNS >= 0 | +20.9 ps (flow and sign-off) | R15, S16 |
-| Tile hold, SS and FF | >= 0 | +27.1 ps SS, +6.2 ps FF (flow); +8.1 ps at FF in sign-off | R15, S16 |
-| Top setup, SS, extracted | WNS >= 0 | +7.7 ps (flow's report after the ECO); +7.4 ps in sign-off | R17, S18 |
-| Top hold, SS and FF | >= 0 | +24.8 ps, +8.4 ps (flow's report); +10.7 ps at FF (+24.8 ps at SS) in sign-off | R17, S18 |
-| Flat timing, both levels | no negative slack | setup +13.5 ps SS, +92.6 ps FF; hold +24.8 ps SS, +8.1 ps FF (func); scan_shift hold +24.8 / +10.7 ps (pass) | F9 |
-| Clock slew, every tree pin, every corner | 60 ps | tile 49.2 ps at SS; top 52.1 ps at SS | R15, R17 |
-| Top clock balance (specification section 10.2) | group targets | all met at SS and TT; at FF the tile pins spread 30.2 ps against 25 (fail) | R17 |
-| Tile input pin slew | 80 ps at SS | 62.5 ps worst | R17 |
-| Scan hop | 230 um | 218.8 um | R17 |
-| Snapshot interval | at most 21 cycles | 21 | bench in CI |
-| Sustained rate | at least 49.2 M/s | 50.6 M/s at 941 ps | bench in CI |
-| Group switch cost | at most 21 cycles | 21 | bench in CI |
-| Diagonal recursion | at most 20 cycles | 20 (tile assertion holds it) | B1 |
-| Tile size | about 25,000 cells (estimate) | 56,459 synthesized, 64,717 in the routed netlist | R15 |
-| Tile outline, 58% start | about 60 x 120 um (estimate) | 82.5 x 164.2 um (13,545 um2 against the 13,546 goal) | R15, S16 |
-| Die outline | about 3:2, 195,724 um2 goal | 542.6 x 360.7 um | R17 |
-| SLVT share | at most 32% of cells | tile 0.08% (53 of 64,717), top 1.69% (230 of 13,611) | R15, R17 |
-| Tile IR drop | 0.3% | 0.156% at 28.4 mW | S16 |
-| Top IR drop | 1.7% | 1.31% VSS, 1.27% VDD (9.2 mV) at 283.1 mW | S18 |
-| Readouts bit-exact with the model | every word | every word of every bench run | bench in CI |
-| Coverage | 90% lines and branches | top 99.3% / 99.0%, tile 99.3% / 99.1% | CI |
-| Mutants | 26 of 30, 14 of 20 | top 28/30, 19/20; tile 27/30, 20/20 (run U2) | CI |
+| Tile setup, SS, extracted | 941 ps, WNS >= 0 | +20.9 ps (flow and sign-off) | R19, S20 |
+| Tile hold, SS and FF | >= 0 | +27.1 ps SS, +8.1 ps FF in sign-off | S20 |
+| Top setup, SS, extracted | WNS >= 0 | +16.7 ps in the flow after the ECO; +17.0 ps in sign-off | R20, S21 |
+| Top hold, SS and FF | >= 0 | +26.3 ps, +4.5 ps in the flow; +26.3 ps at SS, +5.1 ps at FF in sign-off | R20, S21 |
+| Flat timing, both levels | no negative slack | setup +20.9 ps SS, +90.3 ps FF; hold +17.8 ps SS, +3.1 ps FF (func); scan_shift hold +26.3 / +9.9 ps | F10 |
+| Clock slew, every tree pin, every corner | 60 ps | tile 49.2 ps at SS; top 49.4 ps at SS | R19, R20 |
+| Top clock balance (specification section 10.2) | group targets | every target met at SS, TT and FF in both modes; tile pins 19.2 / 9.8 / 16.2 ps against 25; SRAM lead at FF 73.0 ps least against 65 | R20 |
+| Port-register skew (sign-off) | 47.05 ps | 12.4 ps at SS in func (core_clock, 949 registers) | S21 |
+| Tile input pin slew | 80 ps at SS | 62.5 ps worst | R20 |
+| Scan hop | 230 um | 218.8 um | R20 |
+| Snapshot interval | at most 21 cycles | 21 | S21 bench |
+| Sustained rate | at least 49.2 M/s | 50.6 M/s at 941 ps | S21 bench |
+| Group switch cost | at most 21 cycles | 21 | S21 bench |
+| Diagonal recursion | at most 20 cycles | 20 (tile assertion holds it) | B1, every bench run |
+| Tile size | about 25,000 cells (estimate) | 56,459 synthesized, 64,717 in the routed netlist | R19 |
+| Tile outline, 58% start | about 60 x 120 um (estimate) | 82.5 x 164.2 um (13,545 um2 against the 13,546 goal) | R19, S20 |
+| Die outline | about 3:2, 195,724 um2 goal | 542.6 x 360.7 um (195,724 um2) | R20, S21 |
+| SLVT share | at most 32% of cells | tile 0.08% (53 of 64,717), top 0.75% (100 of 13,326) | R19, R20 |
+| Tile IR drop | 0.3% | 0.156% VDD, 0.136% VSS at 28.35 mW | S20 |
+| Top IR drop | 1.7% | 1.31% VSS, 1.27% VDD (9.2 mV) at 283.1 mW | S21 |
+| Readouts bit-exact with the model | every word | every word of every bench run | S20, S21, CI |
+| Coverage | 90% lines and branches | top 99.3% / 99.0%, tile 99.3% / 99.1% | S20, S21 |
+| Mutants | 85% of 30, 70% of 20 | top 28/30, 19/20; tile 27/30, 20/20 | S20, S21 |
 
 The top's IR drop and power, and its timing on SRAM paths, rest on the SRAM's typical-only model
 and are estimates.
@@ -76,21 +90,26 @@ and are estimates.
 
 | Item | State |
 |---|---|
-| Specification, interface, integration notes, design review, release notes | written (doc/) |
+| Specification, interface, integration notes, design review, release notes | written (doc/), figures from Z1 |
 | Reference model and its accuracy test | passes (model/test_model.py) |
-| RTL and testbench, both levels | frozen at 81bab48, one change since (7f04b1f); every bench run passes at both levels, including the clock-gate idle check and the k_in_flight run |
-| Tile R15: GDS, views, sign-off S16 | SIGNOFF PASS, 28 checks; clock report, routed floorplan check, scan shift pass |
-| Top R17: GDS, ECO | done, runs/r14_r17_top_clock.rst |
-| Top sign-off S18 on R17 | SIGNOFF PASS, 29 checks (runs/r14_r17_top_clock.rst) |
-| Top floorplan check, tile pin slew, SLVT share, scan shift, four-state check | pass on R17 |
-| Top clock report | passes at SS and TT, fails at FF on the tile pin spread (pending row top_clock_report) |
-| Flat timing F9 (R15 with R17) | passes in both modes at SS and FF |
-| `make signoff` from a clean checkout | its steps ran in one clean clone as separate calls (above); not yet as one run |
-| Hand-off (`make handoff`) | built in that clone at commit 9e48bc3 from R15/S16 and R17/S18; all 19 views read back |
+| RTL and testbench, both levels | frozen at 81bab48, one change since (7f04b1f); every bench run passes at both levels |
+| `make signoff` from a clean checkout | Z1 at 515c24e: status 0 in 135.7 minutes, SIGNOFF PASS at both levels, every own script passes; started with Z0's tile (see above) |
+| Tile R19: GDS, views, sign-off S20, release bars S22 | SIGNOFF PASS (S20, 27 checks; S22, 28 checks) |
+| Top R20: GDS, sign-off S21, release bars S23 | SIGNOFF PASS (S21, 29 checks); release bars S23: SIGNOFF PASS, 30 checks |
+| Own scripts (scan shift, clock reports, floorplan and slice checks, pin slew, flat timing F10, SLVT share, four-state check) | all pass in Z1 |
+| Second DRC draw on the top (D1) | not yet run at this commit |
+| Hand-off (`make handoff`) | not yet built at this commit |
 | RTL freeze | declared at 81bab48 |
 
-Every open item stands in signoff/pending with its figure, including the project's own scripts
-that are missing or failing (keys without a colon).
+Open items (signoff/pending, each with its figure):
+
+- make_signoff_one_run: Z1 ran end to end with status 0, but began with the tile that Z0 had built
+  in the same clone; no make signoff has yet completed from an empty build folder.
+- mutant_survivors: six survivors over both levels, each with its proof or reason in
+  runs/u2_mutants.rst; two are not proved.
+
+The top's SRAM paths, SRAM clock leads, power and IR drop rest on the SRAM's typical-only model
+and are estimates. The top's least hold slack is +5.1 ps at FF, on the snapshot input ports.
 
 ## Building and testing
 
@@ -101,7 +120,7 @@ constraint checks of both levels, and the floorplan checks.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks above (about 11 minutes on 15 cores) |
-| `make signoff` | both levels to GDS, the sign-off command at each level, the project's own scripts (hours; the runs of record R15 and R17 ran its steps one by one, see above) |
+| `make THREADS=8 signoff` | both levels to GDS, the sign-off command at each level (recording runs/signoff.csv), the project's own scripts, in three phases; fails if any step fails (Z1: tile views in 84 minutes in Z0, then about 2 h 16 min with the tile built) |
 | `make tile-all` | tile synthesis to GDS and views, under build/kitale_tile |
 | `make top-finish` | top synthesis to GDS, under build/kitale_ice |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, the slice placement script and the model under build/handoff, with a manifest; stops on a changed tree, and reads every view back (`make handoff-check` alone) |
