@@ -122,7 +122,7 @@ Sign-off command, whole run  kitale_ice   S21 on R20   SIGNOFF PASS, 29 checks a
 Release bars                 kitale_tile  S22 on R19   SIGNOFF PASS, 28 checks
 Release bars                 kitale_ice   S23 on R20   SIGNOFF PASS, 30 checks (record compared:
                                                        21 of 21 figures)
-DRC, second draw             kitale_ice   D1 on R20    not yet run at this commit
+DRC, second draw             kitale_ice   D1 on R20    0 violations on another 407 windows (--seed 2)
 Bench, bit-exact readouts    both         S20, S21     ten runs, every readout word bit-exact; 21
                                                        cycles a snapshot, 50.6 M/s, switch cost 21
 Coverage                     both         S20, S21     top 99.3% lines, 99.0% branches; tile 99.3%
@@ -142,7 +142,7 @@ Flat timing                  both         F10          passes both modes at SS a
                                                        +20.9 ps, hold +3.1 ps at FF
 Four-state reset check       kitale_ice   Z1           XCHECK PASS
 Reference model accuracy     model        M1           within every bound
-Hand-off read-back           both         n/a          not yet built at this commit
+Hand-off read-back           both         c62d6d1      19 of 19 views read back
 ===========================  ===========  ===========  =============================================
 
 6 What was not run
@@ -151,7 +151,8 @@ Hand-off read-back           both         n/a          not yet built at this com
 The following were not run, or were run only in part:
 
 - DRC on the whole die: the sign-off deck runs on a sample of 10 um windows (407 of the top's
-  2,035 in S21, 36 of the tile's 153 in S20); The other windows were not checked.
+  2,035 in S21, 36 of the tile's 153 in S20), and D1 drew another 407 of the top's with
+  --seed 2. The other windows were not checked, and the overlap of the two draws was not counted.
 - LVS with devices: the kit has no LVS deck, so sign-off traced the GDS's metal and vias to the
   cells' pins, took the SRAMs as their abstracts and did not look inside the tiles at the top.
 - Timing of the SRAMs at SS and FF: their Liberty is typical-only and carries 10% of derate, so

@@ -69,6 +69,7 @@ S21  515c24e      kitale_ice   sign-off PASS       +17.0        n/a        +5.1 
 F10  515c24e      both         flat timing, modes  +20.9        0          +3.1 (FF)   n/a       n/a  n/a         z1_make_signoff.rst
 S22  515c24e      kitale_tile  release bars PASS   +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       z1_make_signoff.rst
 S23  515c24e      kitale_ice   release bars PASS   +17.0        n/a        +5.1 (FF)   n/a       n/a  1,758       z1_make_signoff.rst
+D1   515c24e      kitale_ice   DRC, second draw    n/a          n/a        n/a         n/a       0    n/a         z1_make_signoff.rst
 ===  ===========  ===========  ==================  ===========  =========  ==========  ========  ===  ==========  ====================
 
 RTL freeze

@@ -224,4 +224,25 @@ S23   kitale_ice   SIGNOFF PASS kitale_ice: 30 passed (record compared with S21'
 A release run on the earlier tile R15 (commit f9ffda5, in the clone of R15) also read SIGNOFF PASS
 kitale_tile, 28 checks; R15's netlists are the same as R19's.
 
-The second DRC draw on the top (D1) and the hand-off are not yet run at this commit.
+D1 is the second DRC draw on R20's GDS, run alone on the machine after S23
+(``signoff run signoff/kitale_ice.toml --only drc --seed 2 -j 14 --out build/signoff/drc_seed2``,
+31.7 minutes). Both draws are listed in the table below.
+
+====  ==========  ===========  ==========  ==================================================
+Run   Draw        Windows      Markers     Result
+====  ==========  ===========  ==========  ==================================================
+S21   default     407 of 2035  0           drc PASS, 3 of 3; 397,246 markers in 17 rules that
+                                           stock blocks break too, not judged
+D1    --seed 2    407 of 2035  0           drc PASS, 3 of 3; 394,200 such markers, not judged
+====  ==========  ===========  ==========  ==================================================
+
+The overlap of the two draws was not counted.
+
+Hand-off
+========
+
+``make handoff`` ran in the closure run's clone at commit c62d6d1 (the records of Z1, no input
+changed), with the runs of record R19 and R20 and the sign-off reports of S20 and S21. The manifest
+names commit c62d6d1 and both runs; the top's sign-off inputs include 9 hand-off files or their
+database, every one the same file, and the tile's 3. The read-back reads VIEWS: 19 passed, 0
+failed.

@@ -16,7 +16,7 @@ The placed and routed layouts of run R20 (top) and run R19 (tile) are in runs/im
 command (kitale_tile S20, 27 checks; kitale_ice S21, 29 checks) and every one of the project's own
 scripts passes; `make signoff` ended with status 0. The specification also asks that run to start
 from an empty build folder. Z1 started with the tile (R19) that the first attempt Z0 had built in
-the same clone about half an hour before, from tile inputs that are the same at both commits; the
+the same clone about twenty minutes before, from tile inputs that are the same at both commits; the
 top and every sign-off step ran in Z1. That condition therefore stays open in signoff/pending
 (make_signoff_one_run), with the six listed mutant survivors (mutant_survivors).
 
@@ -25,7 +25,7 @@ of commit 515c24e, recorded in runs/z1_make_signoff.rst (tile run R19, tile sign
 R20, top sign-off S21, flat timing F10), with the release-bar runs S22 and S23 on the same build.
 Release 1.0 is the commit that adds to 515c24e these records, the documents, the open-items list
 (signoff/pending) and the hand-off's default run names (top.mk), and changes no input of a build
-step or of a sign-off check.
+step or of a sign-off check. Release 1.0 is the commit that carries this README, tagged 1.0.
 
 - A first attempt (Z0, commit f9ffda5) built the tile (R19) and signed it off (S19, SIGNOFF PASS),
   and stopped at the top's clock tree stage: make signoff had exported the placed tile's views to
@@ -97,8 +97,8 @@ and are estimates.
 | Tile R19: GDS, views, sign-off S20, release bars S22 | SIGNOFF PASS (S20, 27 checks; S22, 28 checks) |
 | Top R20: GDS, sign-off S21, release bars S23 | SIGNOFF PASS (S21, 29 checks); release bars S23: SIGNOFF PASS, 30 checks |
 | Own scripts (scan shift, clock reports, floorplan and slice checks, pin slew, flat timing F10, SLVT share, four-state check) | all pass in Z1 |
-| Second DRC draw on the top (D1) | not yet run at this commit |
-| Hand-off (`make handoff`) | not yet built at this commit |
+| Second DRC draw on the top (D1) | `--only drc --seed 2` on R20's GDS, alone on the machine: 0 violations on another 407 of the 2,035 windows (S21 drew the first 407) |
+| Hand-off (`make handoff`) | built at commit c62d6d1 in Z1's clone from R19/S20 and R20/S21; the top's sign-off inputs are the handed-off tile files; all 19 views read back |
 | RTL freeze | declared at 81bab48 |
 
 Open items (signoff/pending, each with its figure):
