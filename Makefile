@@ -52,7 +52,7 @@ SIGNOFF_CORES  ?= 6
 
 SIGNOFF_TILE_STEPS = tile-signoff tile-scan-shift tile-clock-report tile-check-routed
 SIGNOFF_TOP_STEPS  = top-clock-report top-check-routed top-tile-pin-slew top-scan-shift \
-                     flat-timing vt-share xcheck
+                     func-scan-in flat-timing vt-share xcheck
 
 define run_steps
 	status=0; \
@@ -95,9 +95,14 @@ mutant-proofs:
 	sh tests/formal/run.sh build/formal
 
 # Both clocks 1 ns apart in each direction, over the sixteen chains
-.PHONY: top-scan-shift vt-share
+.PHONY: top-scan-shift vt-share func-scan-in
 top-scan-shift: $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.odb
 	tests/scan/run_top.sh $(TOP_BUILD)/6_final.v $(TILE_BUILD)/6_final.v
+
+# Proof for the scan_in multicycle of the functional constraints: with
+# scan_enable and test_mode at 0, no register of either level reads scan_in
+func-scan-in: $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.odb
+	sh tests/scan/func_scan_in.sh $(TOP_BUILD)/6_final.v $(TILE_BUILD)/6_final.v
 
 vt-share: $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.odb
 	python3 tests/netlist/vt_share.py $(TILE_BUILD)/6_final.v $(TOP_BUILD)/6_final.v

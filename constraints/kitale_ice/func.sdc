@@ -86,10 +86,11 @@ set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_outputs
 set_output_delay {*}$core_outside -min 0                           $core_outputs
 
 # Each scan input feeds the first stage of a tile's chain, up to 450 um
-# from the west edge. Func mode holds scan_enable low, so no scan flop
-# takes its SI, and the bench drives scan_in at random through every
-# functional run, on the RTL and on the netlists. Setup from these ports
-# gets a second period; hold stays at the launch edge.
+# from the west edge. Func mode holds scan_enable and test_mode low, so no
+# register takes a value from scan_in: make func-scan-in proves it on the
+# final netlists of both levels, and the bench drives scan_in at random
+# through every functional run. Setup from these ports gets a second
+# period; hold stays at the launch edge.
 set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
 set_multicycle_path 1 -hold  -from [get_ports {scan_in[*]}]
 

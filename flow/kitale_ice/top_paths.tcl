@@ -38,8 +38,11 @@ if {[slvt_library_loaded]} {
 }
 set_kit_parasitics
 set ::clock_tree_built 1
-read_sdc $constraints
+# The constraints place the port references at the mean clock arrival that
+# the timer gives when they are read, so the SPEF comes first, as in the
+# flow's sign-off and ECO sessions.
 read_spef $spef
+read_sdc $constraints
 suppress_msg 1010
 set block [ord::get_db_block]
 
