@@ -205,4 +205,20 @@ C15   serious   make signoff from a clean       Each make decides the       Z1: 
                 inherited. The clock tree
                 stage stopped on the missing
                 clock path.
+C16   minor     The functional constraints      A proof on the final        Z2: FUNC SCAN_IN PASS on
+                give paths from scan_in a       netlists (make              R21 and R22; fails on a
+                second period for setup,        func-scan-in, a step of     scratch copy with one SE
+                backed only by the bench's      make signoff): with         pin or one tile's
+                random scan_in, which would     scan_enable and test_mode   scan_enable tied to 1.
+                show a register taking scan_in  at 0, the kit's Liberty
+                only where that changed a       functions folded by Yosys
+                readout.                        and ABC leave no register
+                                                reading scan_in.
+C17   minor     The flat compare's top session  The session reads the SPEF  F11: port paths differ
+                read the constraints before     first, as the flow's ECO    by 10.7 ps, the
+                the SPEF, so its port           and sign-off sessions do    difference of the two
+                references came from estimated  (commit 072e67f).           register sets' means
+                clock arrivals: port paths                                  (record Z2).
+                differed from flat by 13.6 ps
+                (F10).
 ====  ========  ==============================  ==========================  ========================

@@ -93,9 +93,13 @@ typical-only model.
 
 In the functional mode, paths from scan_in take two clock periods for setup. Each scan input
 feeds the first stage of a tile's chain, up to 450 um from the west edge, and the functional mode
-holds scan_enable low, so no scan flip-flop takes its SI. The bench drives scan_in at random
-through every functional run, on the RTL and on the netlists, and every readout stays bit-exact.
-Hold from scan_in is checked at the launch edge.
+holds scan_enable and test_mode low, so no register takes a value from scan_in. ``make
+func-scan-in`` proves this on the final netlists of both levels: with both pins tied to 0, the
+kit's Liberty functions folded by Yosys and ABC leave no register of the tile reading scan_in,
+and at the top scan_in reaches only the tiles' scan_in pins, with 0 on every tile's scan_enable
+and test_mode pins. The bench also drives scan_in at random through every functional run, on the
+RTL and on the netlists, and every readout stays bit-exact. Hold from scan_in is checked at the
+launch edge.
 
 In the scan shift mode both clocks run at 10 ns and every port has 4.0 ns in and out (40% of the
 period), with the same drivers and a load of 4 fF on every output.
@@ -106,7 +110,8 @@ period), with the same drivers and a load of 4 fF on every output.
 core_clock runs at 941 ps in the functional mode and ring_clock at 10 ns, asynchronous to it. In
 the scan shift mode both run at 10 ns. The clock arrival at the block's registers, counted from
 the clock port, is listed in the table below. The figures are those of run R20, the top of the
-closure run Z1, from its clock report.
+closure run Z1, from its clock report; the closure run Z2 rebuilt the same layout (R22) and its
+clock report reads the same.
 
 ==========  ====================================  ======  ===============  ==================
 Corner      core_clock registers, min/mean/max    Skew    Port registers   ring_clock mean
@@ -184,8 +189,8 @@ the change of clock and returning through a second one. ASAP7's scan flip-flop h
 inverted output, so every flip-flop inverts the shifted data. The chain order is written by the
 scan stitching stage of the flow, and the scan shift simulations of both levels (make
 tile-scan-shift and make top-scan-shift) shift through every chain of the final netlists, the
-top's with the two clocks 1 ns apart in each direction. Both pass in the closure run Z1 (runs R19
-and R20).
+top's with the two clocks 1 ns apart in each direction. Both pass in the closure runs Z1 (runs R19
+and R20) and Z2 (runs R21 and R22).
 
 For scan shift, scan_enable and test_mode are held high and both clocks run at 10 ns.
 
@@ -199,7 +204,7 @@ Sign-off feeds each landing as five points 2.5 um apart, 385 points a rail, with
 
 Static IR drop is at most 2% of 0.7 V per rail, shared as 0.3% inside the tiles and 1.7% at the
 top, because the drops of the two levels add. The drops as built are listed in the table below,
-from the sign-off runs of the closure run Z1. The top's figures count each tile at the power of
+from the sign-off runs of the closure run Z1 (Z2's S24 and S25 read the same). The top's figures count each tile at the power of
 its own sign-off run and each SRAM at what its Liberty states; that model is typical-only, so the
 top's figures are estimates.
 

@@ -5,25 +5,31 @@ Kitale-ICE 1.0 release notes
 1 Release
 =========
 
-Kitale-ICE 1.0 is the first hand-off of the block for chip integration: the interference
-covariance estimator kitale_ice on ASAP7 at 1.0625 GHz (941 ps), eight copies of the hardened
-tile kitale_tile under a top level with ten fakeram_256x128 SRAMs. Its layouts and figures come
-from the closure run Z1, one ``make THREADS=8 signoff`` in a clean checkout of commit 515c24e
-(record: the runs table, Z0 and Z1). The release commit adds to 515c24e only the records of that
-run, runs/signoff.csv as that run wrote it, the layout pictures, the documents, the open-items
-list (signoff/pending) and the hand-off's default run names in top.mk; no input of a build step
-or of a sign-off check differs.
+Kitale-ICE 1.1 is the hand-off of the block for chip integration: the interference covariance
+estimator kitale_ice on ASAP7 at 1.0625 GHz (941 ps), eight copies of the hardened tile
+kitale_tile under a top level with ten fakeram_256x128 SRAMs. Its layouts and figures come from
+the closure run Z2, one ``make THREADS=8 signoff`` in a clean checkout of commit 072e67f with an
+empty build folder (record: the runs table, Z2). The release commit adds to 072e67f only the
+records of that run, the documents, the open-items list (signoff/pending) and the hand-off's
+default run names in top.mk; no input of a build step or of a sign-off check differs.
+
+Release 1.0 (commit 7f880d6) carried the same layouts: Z2's databases are byte-identical to those
+of the closure run Z1 (R19 and R20) in their netlists, views and SPEF, and differ in the GDS only
+in time stamps. 1.1 adds a proof for the functional mode's scan_in multicycle (``make
+func-scan-in``), the flat compare's corrected top session, and the one make signoff from an empty
+build folder that 1.0 lacked.
 
 =====================  ====================================================================
 Item                   Value
 =====================  ====================================================================
-Release commit         the commit whose README names this release 1.0 (after 515c24e)
-Closure run            Z1 at commit 515c24e: tile R19, top R20, flat timing F10
-Sign-off, kitale_tile  S20: SIGNOFF PASS, 27 checks passed, figures recorded
-Sign-off, kitale_ice   S21: SIGNOFF PASS, 29 checks passed, figures recorded
-Release bars           S22 (tile) SIGNOFF PASS, 28 checks; S23 (top) SIGNOFF PASS, 30 checks
-Project's own scripts  every one passes in Z1 (section 5)
-Signed off             every check passes; the run started with Z0's tile (section 7)
+Release commit         the commit whose README names this release 1.1 (after 072e67f)
+Closure run            Z2 at commit 072e67f: tile R21, top R22, flat timing F11
+Sign-off, kitale_tile  S24: SIGNOFF PASS, 27 checks passed, figures recorded
+Sign-off, kitale_ice   S25: SIGNOFF PASS, 29 checks passed, figures recorded
+Release bars           not yet run on Z2's build
+Project's own scripts  every one passes in Z2 (section 5)
+Signed off             yes: one make signoff from a clean checkout and an empty build folder,
+                       SIGNOFF PASS at both levels, every own script passing
 =====================  ====================================================================
 
 2 Contents
@@ -77,10 +83,9 @@ make ci                           the test command: RTL, bench and early checks 
 make signoff runs in three phases: the tile to GDS and views (tile-all); then the top's build
 (top-finish) beside the tile's sign-off and checks (tile-signoff, tile-scan-shift,
 tile-clock-report, tile-check-routed); then the top's sign-off (top-signoff) beside the top's
-checks (top-clock-report, top-check-routed, top-tile-pin-slew, top-scan-shift, flat-timing,
-vt-share, xcheck). Each step runs even when one before it has failed. In Z0 the tile took 84
-minutes to its views; in Z1 the top took 66 minutes from synthesis to GDS and its sign-off
-took 68 minutes; Z1's wall time was 135.7 minutes with the tile already built.
+checks (top-clock-report, top-check-routed, top-tile-pin-slew, top-scan-shift, func-scan-in,
+flat-timing, vt-share, xcheck). Each step runs even when one before it has failed. In Z2 the tile
+took 82 minutes to its views, and the whole run 212.9 minutes (3 h 33 min) from an empty build folder.
 
 4 Tools
 =======
@@ -107,42 +112,43 @@ Python                                     3.11.7         reference model, case 
 ==============
 
 The checks behind this release are listed in the table below with the run that made each
-figure. Every one ran in the closure run Z1 unless another run is named.
+figure. Every one ran in the closure run Z2 unless another run is named.
 
 ===========================  ===========  ===========  =============================================
 Check                        Level        Run          Result
 ===========================  ===========  ===========  =============================================
-Sign-off command, whole run  kitale_tile  S20 on R19   SIGNOFF PASS, 27 checks and the record
+Sign-off command, whole run  kitale_tile  S24 on R21   SIGNOFF PASS, 27 checks and the record
                                                        written; setup +20.9 ps, hold +8.1 ps at FF,
                                                        IR 0.156%, 28.35 mW
-Sign-off command, whole run  kitale_ice   S21 on R20   SIGNOFF PASS, 29 checks and the record
+Sign-off command, whole run  kitale_ice   S25 on R22   SIGNOFF PASS, 29 checks and the record
                                                        written; setup +17.0 ps, hold +5.1 ps at FF,
                                                        IR 1.31% VSS and 1.27% VDD, 283.1 mW
                                                        (estimates: typical-only SRAM model)
-Release bars                 kitale_tile  S22 on R19   SIGNOFF PASS, 28 checks
-Release bars                 kitale_ice   S23 on R20   SIGNOFF PASS, 30 checks (record compared:
-                                                       21 of 21 figures)
-DRC, second draw             kitale_ice   D1 on R20    0 violations on another 407 windows (--seed 2)
-Bench, bit-exact readouts    both         S20, S21     ten runs, every readout word bit-exact; 21
+DRC, second draw             kitale_ice   D1 on R20    0 violations on another 407 windows (--seed
+                                                       2); R20's GDS differs from R22's only in
+                                                       time stamps
+Bench, bit-exact readouts    both         S24, S25     ten runs, every readout word bit-exact; 21
                                                        cycles a snapshot, 50.6 M/s, switch cost 21
-Coverage                     both         S20, S21     top 99.3% lines, 99.0% branches; tile 99.3%
+Coverage                     both         S24, S25     top 99.3% lines, 99.0% branches; tile 99.3%
                                                        and 99.1%
-Mutants                      both         S20, S21     bars passed; six survivors listed (run U2)
-Scan shift simulation        kitale_tile  R19          2 chains of 3,394 flip-flops
-Scan shift simulation        kitale_ice   R20          16 chains, 55,753 flip-flops, clocks 1 ns
+Mutants                      both         S24, S25     bars passed; six survivors listed (run U2)
+Scan shift simulation        kitale_tile  R21          2 chains of 3,394 flip-flops
+Scan shift simulation        kitale_ice   R22          16 chains, 55,753 flip-flops, clocks 1 ns
                                                        apart each way
-Clock report                 kitale_tile  R19          every corner and mode; slew 49.2 ps at SS
-Clock report                 kitale_ice   R20          every target at every corner and mode;
+Func mode reads no scan_in   both         R21, R22     FUNC SCAN_IN PASS (proof for the scan_in
+                                                       multicycle)
+Clock report                 kitale_tile  R21          every corner and mode; slew 49.2 ps at SS
+Clock report                 kitale_ice   R22          every target at every corner and mode;
                                                        slew 49.4 ps at SS
-Routed slice check           kitale_tile  R19          15 of 15, worst 0.000 um from the site
-Routed floorplan check       kitale_ice   R20          18 of 18, longest scan hop 218.8 um
-Tile input pin slew          kitale_ice   R20          worst 62.5 ps at SS (budget 80 ps)
-SLVT share                   both         R19, R20     0.08% and 0.75% of cells (limit 32%)
-Flat timing                  both         F10          passes both modes at SS and FF; setup
+Routed slice check           kitale_tile  R21          15 of 15, worst 0.000 um from the site
+Routed floorplan check       kitale_ice   R22          18 of 18, longest scan hop 218.8 um
+Tile input pin slew          kitale_ice   R22          worst 62.5 ps at SS (budget 80 ps)
+SLVT share                   both         R21, R22     0.08% and 0.75% of cells (limit 32%)
+Flat timing                  both         F11          passes both modes at SS and FF; setup
                                                        +20.9 ps, hold +3.1 ps at FF
-Four-state reset check       kitale_ice   Z1           XCHECK PASS
+Four-state reset check       kitale_ice   Z2           XCHECK PASS
 Reference model accuracy     model        M1           within every bound
-Hand-off read-back           both         c62d6d1      19 of 19 views read back
+Hand-off read-back           both         c62d6d1      19 of 19 views read back (Z1's build)
 ===========================  ===========  ===========  =============================================
 
 6 What was not run
@@ -151,7 +157,7 @@ Hand-off read-back           both         c62d6d1      19 of 19 views read back
 The following were not run, or were run only in part:
 
 - DRC on the whole die: the sign-off deck runs on a sample of 10 um windows (407 of the top's
-  2,035 in S21, 36 of the tile's 153 in S20), and D1 drew another 407 of the top's with
+  2,035 in S25, 36 of the tile's 153 in S24), and D1 drew another 407 of the top's with
   --seed 2. The other windows were not checked, and the overlap of the two draws was not counted.
 - LVS with devices: the kit has no LVS deck, so sign-off traced the GDS's metal and vias to the
   cells' pins, took the SRAMs as their abstracts and did not look inside the tiles at the top.
@@ -161,36 +167,33 @@ The following were not run, or were run only in part:
   estimates. The activity comes from a run without cell delays, so glitch power is left out.
 - Gate-level simulation with delays: the sign-off command's gate-level runs take cells from
   Liberty with no delay.
-- The release bars were run on commit 515c24e's build in the closure run's clone, before the
-  release commit added its records; the release commit changes no input of either run.
+- A second DRC draw on R22: D1 drew its windows on R20's GDS, which differs from R22's only in
+  time stamps.
+- The release bars on Z2's build: not yet run.
 
 7 Open items
 ============
 
-Every open item stands in signoff/pending with its figure, and is listed in the table below. The
-sign-off command's checks and the release bars pass at both levels, so these items are those of
-the closure run's form and of the bench's reach.
+The one item in signoff/pending is listed in the table below with its figure. The sign-off
+command's checks pass at both levels, the mutants' bars included, so it records the bench's
+reach, not a failed check.
 
 ====================  ============================================================================
 Item                  Figure and cause
 ====================  ============================================================================
-make_signoff_one_run  Z1 ran make signoff end to end (status 0, 135.7 minutes) but began with the
-                      tile R19 that Z0 had built in the same clone from the same tile inputs, so
-                      no make signoff has yet completed from an empty build folder. Z0 began from
-                      one and stopped at the top's clock tree stage (finding C15, fixed in
-                      515c24e).
-mutant_survivors      six survivors, top 28 of 30 and 19 of 20, tile 27 of 30 and 20 of 20 (S20,
-                      S21): two proved to change no output, one changes only the timing of flush
-                      writes, one needs a power-up state of registers without reset, two need
-                      store-port overlaps that the switch rule excludes (run U2); the last two
-                      are not proved
+mutant_survivors      six survivors, top 28 of 30 and 19 of 20, tile 27 of 30 and 20 of 20 (S24,
+                      S25): two proved to change no output, one changes only the timing of flush
+                      writes, one needs a power-up state of registers without reset that no
+                      bench within the sign-off command's rules can set, two need store-port
+                      overlaps that the switch rule excludes (run U2); the last two are not
+                      proved
 ====================  ============================================================================
 
 The following are not open items but limit what the figures say:
 
 - Paths through the SRAMs, the SRAM clock leads and the top's power and IR drop rest on the SRAM's
   typical-only Liberty and are estimates.
-- The top's least hold slack is +5.1 ps at FF on the snapshot input ports (S21), with the
+- The top's least hold slack is +5.1 ps at FF on the snapshot input ports (S25), with the
   combiner's clock balanced to the port registers' mean as the integration notes state.
 - The three lock-up latches on core_clock stand 112.7 to 117.0 ps after the top's mean at SS; they
   pass only scan data, and the scan shift simulation passes with the clocks 1 ns apart.

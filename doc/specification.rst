@@ -660,6 +660,8 @@ The outline was fixed at RTL freeze from the measured tile, which its own floorp
 from the cell area at 58% starting utilization. Every size and position in this section is
 computed by the floorplan scripts from the rules given here, and the figures are those of the
 routed databases of record, run R19 (tile) and run R20 (top), both built by the closure run Z1.
+The closure run Z2, from an empty build folder, rebuilt them as R21 and R22, byte-identical in
+netlists, views and SPEF, and its sign-off runs S24 and S25 read the same figures.
 
 ::
 
@@ -939,7 +941,7 @@ M7 and M8 were therefore made twice as dense, and the tile grid puts one VDD and
 The sign-off analysis feeds each rail at 385 points: eleven M9 straps, seven landings on each
 (VDD centred at y = 25 + 50m um, VSS at y = 50 + 50m um, m = 0 to 6), and five points 2.5 um
 apart along each 10 um landing. The drops at both levels are listed in the table below, from the
-sign-off runs of the closure run Z1. The top's power counts every tile at its own 28.35 mW and
+sign-off runs of the closure run Z1 (Z2's S24 and S25 read the same). The top's power counts every tile at its own 28.35 mW and
 every SRAM at what its Liberty states (about 5.0 mW each on the workload), whose Liberty is
 typical-only, so the top's figures and the sums are estimates.
 

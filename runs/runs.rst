@@ -70,6 +70,12 @@ F10  515c24e      both         flat timing, modes  +20.9        0          +3.1 
 S22  515c24e      kitale_tile  release bars PASS   +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       z1_make_signoff.rst
 S23  515c24e      kitale_ice   release bars PASS   +17.0        n/a        +5.1 (FF)   n/a       n/a  1,758       z1_make_signoff.rst
 D1   515c24e      kitale_ice   DRC, second draw    n/a          n/a        n/a         n/a       0    n/a         z1_make_signoff.rst
+Z2   072e67f      both         make signoff        n/a          n/a        n/a         n/a       n/a  n/a         z2_make_signoff.rst
+R21  072e67f      kitale_tile  routed, GDS         +20.9        0          +6.2 (FF)   0         0    8,228       z2_make_signoff.rst
+S24  072e67f      kitale_tile  sign-off PASS       +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       z2_make_signoff.rst
+R22  072e67f      kitale_ice   routed, ECO, GDS    +16.7        0          +4.5 (FF)   0         0    1,758       z2_make_signoff.rst
+S25  072e67f      kitale_ice   sign-off PASS       +17.0        n/a        +5.1 (FF)   n/a       n/a  1,758       z2_make_signoff.rst
+F11  072e67f      both         flat timing, modes  +20.9        0          +3.1 (FF)   n/a       n/a  n/a         z2_make_signoff.rst
 ===  ===========  ===========  ==================  ===========  =========  ==========  ========  ===  ==========  ====================
 
 RTL freeze

@@ -81,6 +81,13 @@ top 104     flush_by_exchange stuck at 0, tile 6   overlap  Needs a writeback st
                                                             proved.
 ==========  =====================================  =======  ==================================================
 
+For tile 20 no better test was found within the sign-off command's rules for the bench: the bench
+may not reach inside dut, so it cannot give pair_q and bank_q a power-up value, and the mutants
+check runs every mutant from the simulator's start state, in which both are 0. The sign-off's
+gate-level check (gatesim) starts every bench run from three random states and from all ones,
+but only on the netlists of the design as it is, not on mutants. Tile 20 therefore stays a listed
+survivor.
+
 The reasons that run U1 gave for tile 20 and tile 30 are replaced by those above. For top 30 and
 top 104, U1's monitors on all eight store controllers saw neither overlap in the nine runs then
 and in 16 random stress cases. A proof of either exclusion would need the tile's store controller

@@ -10,44 +10,43 @@ ASAP7.
 
 ![routed top level of run R20: west column with the snapshot buffers and top logic, eight tiles with their factor stores](runs/images/kitale_ice_routed.png)
 
-The placed and routed layouts of run R20 (top) and run R19 (tile) are in runs/images.
+The placed and routed layouts of run R20 (top) and run R19 (tile), the same layouts as Z2's R22 and
+R21, are in runs/images.
 
-**Sign-off status.** In the closure run Z1 both levels read SIGNOFF PASS from the sign-off
-command (kitale_tile S20, 27 checks; kitale_ice S21, 29 checks) and every one of the project's own
-scripts passes; `make signoff` ended with status 0. The specification also asks that run to start
-from an empty build folder. Z1 started with the tile (R19) that the first attempt Z0 had built in
-the same clone about twenty minutes before, from tile inputs that are the same at both commits; the
-top and every sign-off step ran in Z1. That condition therefore stays open in signoff/pending
-(make_signoff_one_run), with the six listed mutant survivors (mutant_survivors).
+**Sign-off status: signed off.** The closure run Z2, one `make THREADS=8 signoff` in a clean
+checkout of commit 072e67f with an empty build folder, ended with status 0 in 212.9 minutes (3 h 33 min): both
+levels read SIGNOFF PASS from the sign-off command (kitale_tile S24, 27 checks; kitale_ice S25,
+29 checks) and every one of the project's own scripts passes. The only item left in
+signoff/pending is the list of six mutant survivors (mutant_survivors), whose bars pass at both
+levels.
 
-All figures below come from the closure run Z1: one `make THREADS=8 signoff` in a clean checkout
-of commit 515c24e, recorded in runs/z1_make_signoff.rst (tile run R19, tile sign-off S20, top run
-R20, top sign-off S21, flat timing F10), with the release-bar runs S22 and S23 on the same build.
-Release 1.0 is the commit that adds to 515c24e these records, the documents, the open-items list
-(signoff/pending) and the hand-off's default run names (top.mk), and changes no input of a build
-step or of a sign-off check. Release 1.0 is the commit that carries this README, tagged 1.0.
+All figures below come from Z2, recorded in runs/z2_make_signoff.rst: tile run R21, tile sign-off
+S24, top run R22, top sign-off S25, flat timing F11. R21 and R22 are byte-identical in their
+netlists, views and SPEF to runs R19 and R20 of the earlier closure run Z1 (commit 515c24e,
+runs/z1_make_signoff.rst), and S24 and S25 read the same figures as S20 and S21, so Z1's records
+of the flow's stages, the clock balance, the power shares and the second DRC draw (D1) describe the
+same layouts. Release 1.1 is the commit that carries this README, tagged 1.1; it adds to 072e67f
+only records, documents and the hand-off's default run names, and changes no input of a build
+step or of a sign-off check. Release 1.0 (commit 7f880d6) carried the same layouts, from Z1, which
+had begun with a tile built earlier in its clone.
 
-- A first attempt (Z0, commit f9ffda5) built the tile (R19) and signed it off (S19, SIGNOFF PASS),
-  and stopped at the top's clock tree stage: make signoff had exported the placed tile's views to
-  every make below it before the tile had its own. Commit 515c24e decides the views again in each
-  make; Z1 then ran in the same clone, the tile up to date and the top built from synthesis.
-- Tile R19 is byte-identical in its netlists and views to the earlier R15. Sign-off S20 reads
-  SIGNOFF PASS kitale_tile, 27 checks passed and its figures recorded; the tile's scan shift,
-  clock report (every corner and mode) and routed slice check pass.
-- Top R20: sign-off S21 (`signoff run signoff/kitale_ice.toml -j 6 --record`, inside make signoff)
+- Tile R21: 82 minutes from synthesis to views. Sign-off S24 reads SIGNOFF PASS kitale_tile, 27
+  checks passed, figures recorded; setup +20.9 ps at SS, hold +8.1 ps at FF, IR drop 0.156% VDD
+  and 0.136% VSS at 28.35 mW. The tile's scan shift, clock report (every corner and mode) and
+  routed slice check pass.
+- Top R22: sign-off S25 (`signoff run signoff/kitale_ice.toml -j 6 --record`, inside make signoff)
   reads SIGNOFF PASS kitale_ice, 29 checks passed and its figures recorded in runs/signoff.csv:
   setup +17.0 ps at SS, hold +5.1 ps at FF (+26.3 ps at SS), IR drop 1.31% VSS and 1.27% VDD at
-  283.1 mW, port-register skew 12.4 ps in func against 47.05 ps, DRC 0 on 407 sampled windows, LVS (metal
-  traced to pins) clean. The flow closed setup with 100 SLVT swaps after routing (-44.7 ps to
-  +16.7 ps on snapshot_valid's paths into the feeder) and hold with one buffer.
-- The project's own scripts all pass in Z1: both scan shift simulations, both clock reports (every
-  corner and mode; the top's every group target of specification section 10.2), the routed
-  floorplan and slice checks, the tile input pin slew (worst 62.5 ps against 80 ps), flat timing
-  F10 (both modes at SS and FF), the SLVT share and the four-state check.
-- The release bars (`signoff run ... --release`, each in its own output folder, on Z1's build at
-  515c24e) pass at both levels: S22 reads SIGNOFF PASS kitale_tile, 28 checks, and S23 SIGNOFF
-  PASS kitale_ice, 30 checks, its record check comparing 21 figures with runs/signoff.csv as S21
-  wrote it.
+  283.1 mW, port-register skew 12.4 ps in func against 47.05 ps, DRC 0 on 407 sampled windows, LVS
+  (metal traced to pins) clean. The flow closed setup with 100 SLVT swaps after routing (-44.7 ps
+  to +16.7 ps on snapshot_valid's paths into the feeder) and hold with one buffer.
+- The project's own scripts all pass in Z2: both scan shift simulations, both clock reports
+  (every corner and mode; the top's every group target of specification section 10.2), the routed
+  floorplan and slice checks, the tile input pin slew (worst 62.5 ps against 80 ps), the proof that
+  func mode reads no scan input (for the scan_in multicycle), flat timing F11 (both modes at SS and
+  FF), the SLVT share and the four-state check.
+- The release bars and the hand-off for release 1.1 had not yet run on Z2's build when these
+  records were written; on Z1's identical layouts the release bars passed (S22, S23).
 
 RTL freeze is declared at commit 81bab48. One RTL change followed it, with its reason from run
 R7's timing report: each tile's fetch strobe passes one more register in the channel (commit
@@ -59,29 +58,29 @@ R7's timing report: each tile's fetch strobe passes one more register in the cha
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup, SS, extracted | 941 ps, WNS >= 0 | +20.9 ps (flow and sign-off) | R19, S20 |
-| Tile hold, SS and FF | >= 0 | +27.1 ps SS, +8.1 ps FF in sign-off | S20 |
-| Top setup, SS, extracted | WNS >= 0 | +16.7 ps in the flow after the ECO; +17.0 ps in sign-off | R20, S21 |
-| Top hold, SS and FF | >= 0 | +26.3 ps, +4.5 ps in the flow; +26.3 ps at SS, +5.1 ps at FF in sign-off | R20, S21 |
-| Flat timing, both levels | no negative slack | setup +20.9 ps SS, +90.3 ps FF; hold +17.8 ps SS, +3.1 ps FF (func); scan_shift hold +26.3 / +9.9 ps | F10 |
-| Clock slew, every tree pin, every corner | 60 ps | tile 49.2 ps at SS; top 49.4 ps at SS | R19, R20 |
-| Top clock balance (specification section 10.2) | group targets | every target met at SS, TT and FF in both modes; tile pins 19.2 / 9.8 / 16.2 ps against 25; SRAM lead at FF 73.0 ps least against 65 | R20 |
-| Port-register skew (sign-off) | 47.05 ps | 12.4 ps at SS in func (core_clock, 949 registers) | S21 |
-| Tile input pin slew | 80 ps at SS | 62.5 ps worst | R20 |
-| Scan hop | 230 um | 218.8 um | R20 |
-| Snapshot interval | at most 21 cycles | 21 | S21 bench |
-| Sustained rate | at least 49.2 M/s | 50.6 M/s at 941 ps | S21 bench |
-| Group switch cost | at most 21 cycles | 21 | S21 bench |
+| Tile setup, SS, extracted | 941 ps, WNS >= 0 | +20.9 ps (flow and sign-off) | R21, S24 |
+| Tile hold, SS and FF | >= 0 | +27.1 ps SS, +8.1 ps FF in sign-off | S24 |
+| Top setup, SS, extracted | WNS >= 0 | +16.7 ps in the flow after the ECO; +17.0 ps in sign-off | R22, S25 |
+| Top hold, SS and FF | >= 0 | +26.3 ps, +4.5 ps in the flow; +26.3 ps at SS, +5.1 ps at FF in sign-off | R22, S25 |
+| Flat timing, both levels | no negative slack | setup +20.9 ps SS, +90.3 ps FF; hold +17.8 ps SS, +3.1 ps FF (func); scan_shift hold +26.3 / +9.9 ps | F11 |
+| Clock slew, every tree pin, every corner | 60 ps | tile 49.2 ps at SS; top 49.4 ps at SS | R21, R22 |
+| Top clock balance (specification section 10.2) | group targets | every target met at SS, TT and FF in both modes; tile pins 19.2 / 9.8 / 16.2 ps against 25; SRAM lead at FF 73.0 ps least against 65 | R22 |
+| Port-register skew (sign-off) | 47.05 ps | 12.4 ps at SS in func (core_clock, 949 registers) | S25 |
+| Tile input pin slew | 80 ps at SS | 62.5 ps worst | R22 |
+| Scan hop | 230 um | 218.8 um | R22 |
+| Snapshot interval | at most 21 cycles | 21 | S25 bench |
+| Sustained rate | at least 49.2 M/s | 50.6 M/s at 941 ps | S25 bench |
+| Group switch cost | at most 21 cycles | 21 | S25 bench |
 | Diagonal recursion | at most 20 cycles | 20 (tile assertion holds it) | B1, every bench run |
-| Tile size | about 25,000 cells (estimate) | 56,459 synthesized, 64,717 in the routed netlist | R19 |
-| Tile outline, 58% start | about 60 x 120 um (estimate) | 82.5 x 164.2 um (13,545 um2 against the 13,546 goal) | R19, S20 |
-| Die outline | about 3:2, 195,724 um2 goal | 542.6 x 360.7 um (195,724 um2) | R20, S21 |
-| SLVT share | at most 32% of cells | tile 0.08% (53 of 64,717), top 0.75% (100 of 13,326) | R19, R20 |
-| Tile IR drop | 0.3% | 0.156% VDD, 0.136% VSS at 28.35 mW | S20 |
-| Top IR drop | 1.7% | 1.31% VSS, 1.27% VDD (9.2 mV) at 283.1 mW | S21 |
-| Readouts bit-exact with the model | every word | every word of every bench run | S20, S21, CI |
-| Coverage | 90% lines and branches | top 99.3% / 99.0%, tile 99.3% / 99.1% | S20, S21 |
-| Mutants | 85% of 30, 70% of 20 | top 28/30, 19/20; tile 27/30, 20/20 | S20, S21 |
+| Tile size | about 25,000 cells (estimate) | 56,459 synthesized, 64,717 in the routed netlist | R21 |
+| Tile outline, 58% start | about 60 x 120 um (estimate) | 82.5 x 164.2 um (13,545 um2 against the 13,546 goal) | R21, S24 |
+| Die outline | about 3:2, 195,724 um2 goal | 542.6 x 360.7 um (195,724 um2) | R22, S25 |
+| SLVT share | at most 32% of cells | tile 0.08% (53 of 64,717), top 0.75% (100 of 13,326) | R21, R22 |
+| Tile IR drop | 0.3% | 0.156% VDD, 0.136% VSS at 28.35 mW | S24 |
+| Top IR drop | 1.7% | 1.31% VSS, 1.27% VDD (9.2 mV) at 283.1 mW | S25 |
+| Readouts bit-exact with the model | every word | every word of every bench run | S24, S25, CI |
+| Coverage | 90% lines and branches | top 99.3% / 99.0%, tile 99.3% / 99.1% | S24, S25 |
+| Mutants | 85% of 30, 70% of 20 | top 28/30, 19/20; tile 27/30, 20/20 | S24, S25 |
 
 The top's IR drop and power, and its timing on SRAM paths, rest on the SRAM's typical-only model
 and are estimates.
@@ -90,23 +89,22 @@ and are estimates.
 
 | Item | State |
 |---|---|
-| Specification, interface, integration notes, design review, release notes | written (doc/), figures from Z1 |
+| Specification, interface, integration notes, design review, release notes | written (doc/); figures from Z1's runs R19/S20 and R20/S21, whose layouts and figures Z2 reproduced |
 | Reference model and its accuracy test | passes (model/test_model.py) |
 | RTL and testbench, both levels | frozen at 81bab48, one change since (7f04b1f); every bench run passes at both levels |
-| `make signoff` from a clean checkout | Z1 at 515c24e: status 0 in 135.7 minutes, SIGNOFF PASS at both levels, every own script passes; started with Z0's tile (see above) |
-| Tile R19: GDS, views, sign-off S20, release bars S22 | SIGNOFF PASS (S20, 27 checks; S22, 28 checks) |
-| Top R20: GDS, sign-off S21, release bars S23 | SIGNOFF PASS (S21, 29 checks); release bars S23: SIGNOFF PASS, 30 checks |
-| Own scripts (scan shift, clock reports, floorplan and slice checks, pin slew, flat timing F10, SLVT share, four-state check) | all pass in Z1 |
-| Second DRC draw on the top (D1) | `--only drc --seed 2` on R20's GDS, alone on the machine: 0 violations on another 407 of the 2,035 windows (S21 drew the first 407) |
-| Hand-off (`make handoff`) | built at commit c62d6d1 in Z1's clone from R19/S20 and R20/S21; the top's sign-off inputs are the handed-off tile files; all 19 views read back |
+| `make signoff` from a clean checkout | Z2 at 072e67f from an empty build folder: status 0 in 212.9 minutes (3 h 33 min), SIGNOFF PASS at both levels, every own script passes |
+| Tile R21: GDS, views, sign-off S24 | SIGNOFF PASS (S24, 27 checks) |
+| Top R22: GDS, sign-off S25 | SIGNOFF PASS (S25, 29 checks) |
+| Release bars | not yet run on Z2's build; S22 and S23 passed on Z1's identical layouts |
+| Own scripts (scan shift, clock reports, floorplan and slice checks, pin slew, func-mode scan_in proof, flat timing F11, SLVT share, four-state check) | all pass in Z2 |
+| Second DRC draw on the top (D1) | `--only drc --seed 2` on R20's GDS (R22's differs only in time stamps), alone on the machine: 0 violations on another 407 of the 2,035 windows |
+| Hand-off (`make handoff`) | not yet built from Z2; built at c62d6d1 from Z1's R19/S20 and R20/S21, all 19 views read back |
 | RTL freeze | declared at 81bab48 |
 
-Open items (signoff/pending, each with its figure):
+Open items (signoff/pending, with its figure):
 
-- make_signoff_one_run: Z1 ran end to end with status 0, but began with the tile that Z0 had built
-  in the same clone; no make signoff has yet completed from an empty build folder.
 - mutant_survivors: six survivors over both levels, each with its proof or reason in
-  runs/u2_mutants.rst; two are not proved.
+  runs/u2_mutants.rst; two are not proved. The mutants' bars pass at both levels (S24, S25).
 
 The top's SRAM paths, SRAM clock leads, power and IR drop rest on the SRAM's typical-only model
 and are estimates. The top's least hold slack is +5.1 ps at FF, on the snapshot input ports.
@@ -120,11 +118,12 @@ constraint checks of both levels, and the floorplan checks.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks above (about 11 minutes on 15 cores) |
-| `make THREADS=8 signoff` | both levels to GDS, the sign-off command at each level (recording runs/signoff.csv), the project's own scripts, in three phases; fails if any step fails (Z1: tile views in 84 minutes in Z0, then about 2 h 16 min with the tile built) |
+| `make THREADS=8 signoff` | both levels to GDS, the sign-off command at each level (recording runs/signoff.csv), the project's own scripts, in three phases; fails if any step fails (Z2: 212.9 minutes (3 h 33 min) from an empty build folder) |
 | `make tile-all` | tile synthesis to GDS and views, under build/kitale_tile |
 | `make top-finish` | top synthesis to GDS, under build/kitale_ice |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, the slice placement script and the model under build/handoff, with a manifest; stops on a changed tree, and reads every view back (`make handoff-check` alone) |
 | `make tile-scan-shift`, `make top-scan-shift` | shift simulation through every scan chain of the final netlists |
+| `make func-scan-in` | proof on the final netlists that func mode (scan_enable and test_mode at 0) reads no scan input, for the scan_in multicycle of the functional constraints |
 | `make flat-timing` | the top timed flat through both levels' netlists and SPEF, in both modes at SS and FF, with the top's own timing of the worst paths beside it |
 | `make tile-clock-report`, `make top-clock-report` | skew, insertion delay (by register group at the top) and tree-pin slew at every corner and mode |
 | `make top-tile-pin-slew` | transition at every tile input pin of the routed top, SS, func and scan_shift |
