@@ -26,7 +26,7 @@ Release commit         the commit whose README names this release 1.1 (after 072
 Closure run            Z2 at commit 072e67f: tile R21, top R22, flat timing F11
 Sign-off, kitale_tile  S24: SIGNOFF PASS, 27 checks passed, figures recorded
 Sign-off, kitale_ice   S25: SIGNOFF PASS, 29 checks passed, figures recorded
-Release bars           not yet run on Z2's build
+Release bars           S26 (tile) SIGNOFF PASS, 28 checks; S27 (top) SIGNOFF PASS, 30 checks
 Project's own scripts  every one passes in Z2 (section 5)
 Signed off             yes: one make signoff from a clean checkout and an empty build folder,
                        SIGNOFF PASS at both levels, every own script passing
@@ -36,9 +36,10 @@ Signed off             yes: one make signoff from a clean checkout and an empty 
 ==========
 
 ``make handoff`` collects the views of both levels under build/handoff/kitale_tile and
-build/handoff/kitale_ice, as listed in the table below. Each folder holds a MANIFEST with the
-SHA-256 sum of every file, the commit that it was collected from and the runs of record, and the
-target refuses to run with a file missing or a tree with changes.
+build/handoff/kitale_ice, as listed in the table below. build/handoff holds one MANIFEST with the
+size and SHA-256 sum of every file, the commit that it was collected from and the runs of record
+(and SHA256SUMS for sha256sum -c), and the target refuses to run with a file missing or a tree
+with changes.
 
 ===================================  =======================================================
 File                                 Content
@@ -124,6 +125,10 @@ Sign-off command, whole run  kitale_ice   S25 on R22   SIGNOFF PASS, 29 checks a
                                                        written; setup +17.0 ps, hold +5.1 ps at FF,
                                                        IR 1.31% VSS and 1.27% VDD, 283.1 mW
                                                        (estimates: typical-only SRAM model)
+Release bars                 kitale_tile  S26 on R21   SIGNOFF PASS, 28 checks (record compared:
+                                                       19 of 19 figures)
+Release bars                 kitale_ice   S27 on R22   SIGNOFF PASS, 30 checks (record compared:
+                                                       21 of 21 figures)
 DRC, second draw             kitale_ice   D1 on R20    0 violations on another 407 windows (--seed
                                                        2); R20's GDS differs from R22's only in
                                                        time stamps
@@ -148,7 +153,7 @@ Flat timing                  both         F11          passes both modes at SS a
                                                        +20.9 ps, hold +3.1 ps at FF
 Four-state reset check       kitale_ice   Z2           XCHECK PASS
 Reference model accuracy     model        M1           within every bound
-Hand-off read-back           both         c62d6d1      19 of 19 views read back (Z1's build)
+Hand-off read-back           both         718edfa      19 of 19 views read back
 ===========================  ===========  ===========  =============================================
 
 6 What was not run
@@ -169,7 +174,8 @@ The following were not run, or were run only in part:
   Liberty with no delay.
 - A second DRC draw on R22: D1 drew its windows on R20's GDS, which differs from R22's only in
   time stamps.
-- The release bars on Z2's build: not yet run.
+- The release bars were run at commit 718edfa on Z2's build, before the release commit added
+  their records; the release commit changes no input of either run.
 
 7 Open items
 ============

@@ -76,6 +76,8 @@ S24  072e67f      kitale_tile  sign-off PASS       +20.9        n/a        +8.1 
 R22  072e67f      kitale_ice   routed, ECO, GDS    +16.7        0          +4.5 (FF)   0         0    1,758       z2_make_signoff.rst
 S25  072e67f      kitale_ice   sign-off PASS       +17.0        n/a        +5.1 (FF)   n/a       n/a  1,758       z2_make_signoff.rst
 F11  072e67f      both         flat timing, modes  +20.9        0          +3.1 (FF)   n/a       n/a  n/a         z2_make_signoff.rst
+S26  718edfa      kitale_tile  release bars PASS   +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       z2_make_signoff.rst
+S27  718edfa      kitale_ice   release bars PASS   +17.0        n/a        +5.1 (FF)   n/a       n/a  1,758       z2_make_signoff.rst
 ===  ===========  ===========  ==================  ===========  =========  ==========  ========  ===  ==========  ====================
 
 RTL freeze

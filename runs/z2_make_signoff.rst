@@ -157,3 +157,30 @@ R21 and R22 in Z2                           FUNC SCAN_IN PASS, as on R19 and R20
 Constant propagation alone did not clear the tile: the scan flop's next state,
 (!D & !SE) | (!D & !SI) | (SE & !SI), still names SI with SE at 0, so ABC reduces the logic
 after it.
+
+Release runs and hand-off
+=========================
+
+After Z2, main gained commit 718edfa (Z2's records, no input of a build step or a sign-off check
+changed), and the clone was fast-forwarded to it. Both levels were then run with the release bars
+(``signoff run signoff/NAME.toml --release --out build/signoff/release_NAME``, -j 6 for the tile
+and -j 8 for the top, side by side) on Z2's build, and ``make THREADS=8 handoff`` ran beside them.
+
+=========  ===========  ==========================================================================
+Run        Level        Result
+=========  ===========  ==========================================================================
+S26        kitale_tile  SIGNOFF PASS kitale_tile: 28 passed (record compared, 19 of 19 figures);
+                        19.3 minutes
+S27        kitale_ice   SIGNOFF PASS kitale_ice: 30 passed (record compared, 21 of 21 figures);
+                        53.7 minutes
+Hand-off   both         built in 131 s at commit 718edfa from R21/S24 and R22/S25; the manifest
+                        names that commit and both runs; the top's sign-off inputs include 9
+                        hand-off files or their database, every one the same file, and the
+                        tile's 3; VIEWS: 19 passed, 0 failed
+=========  ===========  ==========================================================================
+
+No second DRC draw was run on R22: D1 (record Z1) drew another 407 windows with --seed 2 on R20's
+GDS, which differs from R22's only in time stamps.
+
+The test command (``.ci/run``, with an empty HOME) also ran on a fresh clone of 718edfa beside S27
+and passed in 601 s.

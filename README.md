@@ -14,8 +14,8 @@ The placed and routed layouts of run R20 (top) and run R19 (tile), the same layo
 R21, are in runs/images.
 
 **Sign-off status: signed off.** The closure run Z2, one `make THREADS=8 signoff` in a clean
-checkout of commit 072e67f with an empty build folder, ended with status 0 in 212.9 minutes (3 h 33 min): both
-levels read SIGNOFF PASS from the sign-off command (kitale_tile S24, 27 checks; kitale_ice S25,
+checkout of commit 072e67f with an empty build folder, ended with status 0 in 212.9 minutes (3 h 33 min):
+both levels read SIGNOFF PASS from the sign-off command (kitale_tile S24, 27 checks; kitale_ice S25,
 29 checks) and every one of the project's own scripts passes. The only item left in
 signoff/pending is the list of six mutant survivors (mutant_survivors), whose bars pass at both
 levels.
@@ -45,8 +45,12 @@ had begun with a tile built earlier in its clone.
   floorplan and slice checks, the tile input pin slew (worst 62.5 ps against 80 ps), the proof that
   func mode reads no scan input (for the scan_in multicycle), flat timing F11 (both modes at SS and
   FF), the SLVT share and the four-state check.
-- The release bars and the hand-off for release 1.1 had not yet run on Z2's build when these
-  records were written; on Z1's identical layouts the release bars passed (S22, S23).
+- The release bars (`signoff run ... --release`, each in its own output folder, on Z2's build at
+  commit 718edfa, which adds to 072e67f only records, documents and the hand-off's run names)
+  pass at both levels: S26 reads SIGNOFF PASS
+  kitale_tile, 28 checks, and S27 SIGNOFF PASS kitale_ice, 30 checks, each comparing its figures
+  with runs/signoff.csv (21 of 21 at the top). The hand-off (`make THREADS=8 handoff`) was built
+  at 718edfa from R21/S24 and R22/S25, and all 19 views read back.
 
 RTL freeze is declared at commit 81bab48. One RTL change followed it, with its reason from run
 R7's timing report: each tile's fetch strobe passes one more register in the channel (commit
@@ -95,10 +99,10 @@ and are estimates.
 | `make signoff` from a clean checkout | Z2 at 072e67f from an empty build folder: status 0 in 212.9 minutes (3 h 33 min), SIGNOFF PASS at both levels, every own script passes |
 | Tile R21: GDS, views, sign-off S24 | SIGNOFF PASS (S24, 27 checks) |
 | Top R22: GDS, sign-off S25 | SIGNOFF PASS (S25, 29 checks) |
-| Release bars | not yet run on Z2's build; S22 and S23 passed on Z1's identical layouts |
+| Release bars | S26 (tile): SIGNOFF PASS, 28 checks; S27 (top): SIGNOFF PASS, 30 checks; both at 718edfa on Z2's build |
 | Own scripts (scan shift, clock reports, floorplan and slice checks, pin slew, func-mode scan_in proof, flat timing F11, SLVT share, four-state check) | all pass in Z2 |
 | Second DRC draw on the top (D1) | `--only drc --seed 2` on R20's GDS (R22's differs only in time stamps), alone on the machine: 0 violations on another 407 of the 2,035 windows |
-| Hand-off (`make handoff`) | not yet built from Z2; built at c62d6d1 from Z1's R19/S20 and R20/S21, all 19 views read back |
+| Hand-off (`make handoff`) | built at commit 718edfa in Z2's clone from R21/S24 and R22/S25; the top's sign-off inputs are the handed-off tile files; all 19 views read back |
 | RTL freeze | declared at 81bab48 |
 
 Open items (signoff/pending, with its figure):
