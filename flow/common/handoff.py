@@ -15,6 +15,7 @@ import time
 
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "scan_shift")
+TIMINGS = ("early", "late")
 MODEL_FILES = ("kitale_model.py", "test_model.py", "gen_cases.py")
 
 
@@ -84,6 +85,11 @@ def level_views(level, build):
              ("netlist", "-", f"{level}/{level}.v", f"{build}/6_final.v")]
     for corner in CORNERS:
         views.append(("liberty", corner, f"{level}/{level}_{corner}.lib", f"{build}/{level}_{corner}.lib"))
+    if level == "kitale_ice":
+        for corner in CORNERS:
+            for timing in TIMINGS:
+                views.append((f"liberty {timing}", corner, f"{level}/{level}_{corner}_{timing}.lib",
+                              f"{build}/{level}_{corner}_{timing}.lib"))
     for corner in CORNERS:
         views.append(("spef", corner, f"{level}/{level}.spef", f"{build}/6_final.spef"))
     for mode in MODES:
@@ -97,7 +103,10 @@ def check_ages(level, build):
     database = f"{build}/6_final.odb"
     if not os.path.isfile(database):
         fail(f"{database} is missing")
-    for name in ("6_final.v", "6_final.spef", f"{level}.lef") + tuple(f"{level}_{corner}.lib" for corner in CORNERS):
+    names = ["6_final.v", "6_final.spef", f"{level}.lef"] + [f"{level}_{corner}.lib" for corner in CORNERS]
+    if level == "kitale_ice":
+        names += [f"{level}_{corner}_{timing}.lib" for corner in CORNERS for timing in TIMINGS]
+    for name in names:
         path = f"{build}/{name}"
         if os.path.getmtime(path) < os.path.getmtime(database):
             fail(f"{path} is older than {database}, so it was not written from it")

@@ -45,7 +45,7 @@ export TILE_ABSTRACT TILE_SLOW_LIB
 .PHONY: top-synth top-floorplan top-power top-global top-place
 .PHONY: top-scan top-cts top-route top-finish top-clock-report top-images
 .PHONY: top-check top-check-routed top-tile-pin-slew top-design top-early top-ci top-signoff ci flat-timing
-.PHONY: top-views handoff handoff-check
+.PHONY: top-views view-margins handoff handoff-check
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
@@ -227,6 +227,16 @@ define top_views
 	done
 endef
 
+# Early and late models from the same sessions' figures with the 5% on-chip
+# variation, which the written models leave out
+define top_timing_views
+	python3 tests/handoff/view_margins.py --views $(TOP_BUILD) --build $(TOP_BUILD) \
+	  --out $(TOP_BUILD)/view_margins --write $(TOP_BUILD)
+endef
+
+view-margins: $(TOP_VIEWS)
+	$(call top_timing_views)
+
 $(TOP_VIEWS) &: $(TOP_BUILD)/6_final.odb flow/kitale_ice/handoff_views.tcl $(TILE_SLOW_LIB) \
                 constraints/kitale_ice/func.sdc $(TOP_BACKEND)
 	$(call top_views)
@@ -258,6 +268,7 @@ endef
 handoff:
 	$(call handoff_clean)
 	$(call top_views)
+	$(call top_timing_views)
 	python3 flow/common/handoff.py --out $(HANDOFF_NEW) \
 	  --tile-build $(TILE_BUILD) --tile-run $(TILE_RUN) --tile-report $(TILE_SIGNOFF_REPORT) \
 	  --top-build $(TOP_BUILD) --top-run $(TOP_RUN) --top-report $(TOP_SIGNOFF_REPORT) \

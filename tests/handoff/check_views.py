@@ -191,6 +191,23 @@ def check_liberty(folder, level, scratch, pin_sets):
                f"{line.group(0)[14:]}, {own['nom_voltage']} V, {own['nom_temperature']:g} C, "
                f"clock tree {own['clock_tree']:.1f} ps, clock-to-output up to {own['clock_to_output']:.1f} ps")
 
+    # The top's early and late models for chip-level timing
+    if level == "kitale_ice":
+        for corner in CORNERS:
+            for timing in ("early", "late"):
+                name = f"{level} liberty {corner} {timing}"
+                path = os.path.join(folder, level, f"{level}_{corner}_{timing}.lib")
+                pins = os.path.join(scratch, f"{level}_{corner}_{timing}.pins")
+                status, output = sta("liberty.tcl", {"VIEW_LEVEL": level, "VIEW_LIBRARY": f"{level}_{corner}_{timing}",
+                                                     "VIEW_LIBERTY": path, "VIEW_PINS": pins})
+                line = re.search(r"^VIEWS liberty .*$", output, re.M)
+                if status != 0 or not line:
+                    record(name, False, (re.findall(r"^(?:VIEWS error|Warning|Error).*$", output, re.M) or
+                                         [f"sta exited with {status}"])[0])
+                    continue
+                pin_sets[name] = set(open(pins).read().split()) - SUPPLIES
+                record(name, True, line.group(0)[14:])
+
     # A model written with several corners loaded carries the slow corner's
     # clock-to-output at every corner.
     if len(figures) == len(CORNERS) and all(f["clock_tree"] and f["clock_to_output"] for f in figures.values()):
