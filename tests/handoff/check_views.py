@@ -287,7 +287,8 @@ def check_netlist(folder, level, scratch, pin_sets):
 def check_interface(level, pin_sets):
     reference = pin_sets.get(f"{level} netlist")
     views = {name: pins for name, pins in pin_sets.items() if name.startswith(level + " ") and "netlist" not in name}
-    if reference is None or len(views) != 1 + len(CORNERS):
+    expected = 1 + len(CORNERS) * (3 if level == "kitale_ice" else 1)
+    if reference is None or len(views) != expected:
         record(f"{level} pins", False, "not every view could be read")
         return
     problems = []
