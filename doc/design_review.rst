@@ -221,4 +221,16 @@ C17   minor     The flat compare's top session  The session reads the SPEF  F11:
                 clock arrivals: port paths                                  (record Z2).
                 differed from flat by 13.6 ps
                 (F10).
+C18   serious   The timing models that          The hand-off adds an early  V1: every figure of the
+                OpenROAD writes leave out the   and a late model of         early and late models
+                5% on-chip variation and give   kitale_ice at each corner,  reads back at chip level
+                each clock-to-output arc one    every clocked arc moved to  within 0.00 ps, and the
+                table, the late arrival. At     the session's figure with   check fails on a model
+                chip level the top's models     the variation (make         tampered by 5 ps. F11
+                were optimistic by up to 60.1   view-margins, commit        covers the tile's models
+                ps in checks and 116.0 ps on    b8151ae).                   inside the top (F12).
+                an early output at SS (V1),
+                and the tile's inside the top
+                by 23.6 ps on a hold check
+                (F12).
 ====  ========  ==============================  ==========================  ========================

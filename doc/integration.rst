@@ -254,6 +254,8 @@ Netlist             LEVEL.v                                      final netlist w
                                                                  stitched, tap and fill cells left out
 Timing models       LEVEL_slow.lib, LEVEL_typical.lib,           SS at 0.63 V and 100 C, TT at 0.70 V and
                     LEVEL_fast.lib                               25 C, FF at 0.77 V and 0 C
+Early and late      kitale_ice_CORNER_early.lib,                 the top's models for hold and for setup
+timing models       kitale_ice_CORNER_late.lib                   at chip level (section 9.4)
 Parasitics          LEVEL.spef                                   extraction of the final database
 Constraints         func.sdc, scan_shift.sdc                     one file a mode
 Placement script    kitale_tile/slice_place.tcl                  bit-sliced sites of the boundary and
@@ -315,4 +317,44 @@ Netlist (OpenSTA)        the netlist links without a warning, with scan flops an
 Parasitics (OpenSTA)     the SPEF reads with no unmatched name, and every driver with a load
                          has parasitics
 Pins                     netlist, abstract and every timing model have the same signal pins
+Early and late models    before they are collected, each figure that they were moved to
+                         reads back at chip level within 0.05 ps (section 9.4), and each
+                         model then reads in OpenSTA without a warning
 =======================  ====================================================================
+
+9.4 Timing models at chip level
+-------------------------------
+
+The models that OpenROAD writes leave out the 5% on-chip variation of the constraints, and each
+clock-to-output arc holds one table, the late arrival, which a timer also uses for early
+analysis. Against the block's own session at the same corner, with the variation and without
+clock uncertainty, the written models of kitale_ice are optimistic by up to the amounts listed in
+the table below (run V1, on R22). Without the variation, the session's checks agree with the
+written models exactly and its late arrivals within 5 ps, so the variation and the single table
+are the cause.
+
+======  ==============  ===============  ==================  =================
+Corner  Input hold      Input setup      Output, early       Output, late
+======  ==============  ===============  ==================  =================
+SS      59.2 ps         60.1 ps          116.0 ps            52.7 ps
+TT      46.1 ps         46.2 ps          83.6 ps             38.7 ps
+FF      38.6 ps         38.7 ps          66.3 ps             30.8 ps
+======  ==============  ===============  ==================  =================
+
+The hand-off therefore adds an early and a late model of kitale_ice at each corner. Every clocked
+arc is moved to the session's figure where that is the more pessimistic one. Setup and hold
+checks move in both models, and each clock-to-output table is shifted as a whole, to the early
+arrival in the early model and to the late arrival in the late model. A timer looks such a table
+up at the pin's own capacitance plus its load, so the shift is taken at that point with the
+session's load of 1.44 fF. Chip-level timing reads the early model for hold and the late model
+for setup (``read_liberty -min`` and ``-max`` in OpenSTA) with propagated clocks, and adds its
+own clock uncertainty. Read back that way, with the block alone in a wrapper, each of the 1,312
+figures of a corner matches the session within 0.01 ps.
+
+The three arcs from core_reset_n to readout_valid, snapshot_ready and readout_request_ready are
+combinational and stay as written. The written setup checks of scan_in allow one clock period,
+where the constraints allow two (section 3), so both models keep the stricter figure. The tile's
+models are inputs of the top's own flow and sign-off and stay as written. The top's timing through
+them misses the variation inside a tile at the tile's input checks. On the hold path from the fold
+registers into tile 7 it misses 23.6 ps at SS and 13.4 ps at FF (runs F11 and F12), and flat
+timing of both levels, which applies the variation inside the tiles too, covers every such path.

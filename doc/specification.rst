@@ -1015,5 +1015,12 @@ Assertions in the tile hold the diagonal recursion to 20 cycles, allow no two ro
 one rotation unit in the same cycle, and require that a row's group is loaded in a bank when the
 row starts. The testbench's model of the clock gate cell reports every clock edge that a gate
 passes while the bench counts the block as idle (section 9.2). A short four-state simulation
-(Icarus Verilog) checks that no control output is unknown after reset. The scan shift simulation of section 10.1 and the flat timing across the
-hierarchy follow the first routed layout.
+(Icarus Verilog) checks that no control output is unknown after reset. The scan shift simulation
+of section 10.1 and the flat timing across the hierarchy follow the first routed layout.
+
+The sign-off command's mutants check inserts faults into the RTL of each level, and the bench must
+catch at least 85% of a draw of 30 and 70% of a further 20 in control logic. A mutant that
+survives gets a better test wherever a port-level test can show it. A survivor that changes no
+output, changes only a latency that this specification leaves free, or shows only from a state
+that the reset or the schedule excludes, stays listed as a known miss in signoff/pending with its
+proof or reason. Such a survivor does not stop sign-off while both bars are met.

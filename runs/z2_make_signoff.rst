@@ -179,8 +179,19 @@ Hand-off   both         built in 131 s at commit 718edfa from R21/S24 and R22/S2
                         tile's 3; VIEWS: 19 passed, 0 failed
 =========  ===========  ==========================================================================
 
-No second DRC draw was run on R22: D1 (record Z1) drew another 407 windows with --seed 2 on R20's
-GDS, which differs from R22's only in time stamps.
+D1 (record Z1) drew another 407 windows with --seed 2 on R20's GDS, which differs from R22's only
+in time stamps. D2 drew a third set on R22's own GDS, in Z2's clone at commit 718edfa, beside the
+sessions of runs F12 and V1 (``signoff run signoff/kitale_ice.toml --only drc --seed 3 -j 10
+--out build/signoff/drc_seed3``, 37.9 minutes):
+
+::
+
+    PASS  drc          3 of 3 items passed, 2270 s
+            note: the deck ran on 407 of the die's 2035 windows; --seed draws others
+            note: 398411 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The overlap of the three draws was not counted, so together they cover at most 1,221 of the 2,035
+windows.
 
 The test command (``.ci/run``, with an empty HOME) also ran on a fresh clone of 718edfa beside S27
 and passed in 601 s.
