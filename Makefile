@@ -89,7 +89,7 @@ signoff:
 xcheck:
 	sh tests/xcheck/run.sh
 
-# Proofs that two mutant survivors change no output, outside CI
+# Proofs that the mutant survivors change no output, outside CI
 .PHONY: mutant-proofs
 mutant-proofs:
 	sh tests/formal/run.sh build/formal

@@ -233,4 +233,16 @@ C18   serious   The timing models that          The hand-off adds an early  V1: 
                 and the tile's inside the top
                 by 23.6 ps on a hold check
                 (F12).
+C19   minor     Specification section 6.3       Both documents now state    Proofs of every tile
+                derived the exchange window     the landing, the 29 cycles  (make mutant-proofs): no
+                from a landing 12 cycles        from row 0's landing to     prefetch is cut, and
+                before the row's start of the   its diagonal read, and      every bank is loaded at
+                previous frame, where the       that the prefetch           each diagonal and entry
+                tile's landing counter (34 + E  completes before the row's  read; the tile's read
+                cycles from a use) puts it up   first read, not before its  assertions in every
+                to 8 cycles after that start,   start.                      bench run.
+                and the interface notes said a
+                row's start cannot meet its
+                bank's prefetch, which it does
+                in tiles 0 to 2.
 ====  ========  ==============================  ==========================  ========================

@@ -361,6 +361,8 @@ Readout reads against exchanges                 The four reads of a fetch start 
                                                 four consecutive cycles ahead of any exchange
 Own readout word against a word passing on      Cannot meet: the top fetches one tile at a time,
 the readout link                                after the previous tile's words have arrived
-A row's start against its bank's prefetch       Cannot meet: the group switch rule (specification,
-                                                section 7.3) leaves the exchange 29 cycles
+A row's reads of a bank against the bank's      Cannot meet: the group switch rule (specification,
+prefetch                                        section 7.3) leaves the exchange 29 cycles before
+                                                the row's diagonal read. The exchange can still
+                                                be open at the row's start in tiles 0 to 2.
 ==============================================  ==================================================

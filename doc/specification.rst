@@ -336,10 +336,16 @@ controller performs one read-modify-write at a time, so the two rows' writes of 
 never overlap. A prefetch of the shared word takes only the row's own slots.
 
 The group sequencer guarantees the time for this exchange by the rule of section 7.3, so that the
-bank that is to be loaded was last used at least three frames earlier. Its last update has then
-landed 12 cycles before the row's start of the previous frame, and 29 cycles remain until the row
-reads the bank. The worst port demand in that window is two rows' exchanges of at most 9 port
-cycles each. Writebacks for a readout and readout reads take the port only when no exchange waits.
+bank that is to be loaded was last used at least three frames earlier. The last update of a row with
+E elements lands 34 + E cycles after its start, so that update has landed at most E - 8 cycles after
+the row's start of the previous frame, which is when the exchange is requested. For row 0 (E = 16)
+it lands 13 cycles before the row's start of the frame that needs the group, and 29 cycles remain
+until the row's diagonal read of the bank, 16 cycles after that start. The writeback can begin one
+cycle after the landing. The worst port demand in that window is two rows' exchanges of at most 9
+port cycles each. An exchange can still be open when its row starts the frame (in tiles 0 to 2),
+but its prefetch is complete before the row's first read. Writebacks for a readout and
+readout reads start only when no exchange waits, and a readout burst already running finishes its
+four reads first.
 
 6.4 Clear
 ---------
@@ -1012,8 +1018,8 @@ gated_reset        compute reset while the tiles are gated, then traffic, and id
 =================  ==================================================================
 
 Assertions in the tile hold the diagonal recursion to 20 cycles, allow no two rows to issue into
-one rotation unit in the same cycle, and require that a row's group is loaded in a bank when the
-row starts. The testbench's model of the clock gate cell reports every clock edge that a gate
+one rotation unit in the same cycle, and require that a bank's prefetch is complete at every
+diagonal and entry read of it. The testbench's model of the clock gate cell reports every clock edge that a gate
 passes while the bench counts the block as idle (section 9.2). A short four-state simulation
 (Icarus Verilog) checks that no control output is unknown after reset. The scan shift simulation
 of section 10.1 and the flat timing across the hierarchy follow the first routed layout.

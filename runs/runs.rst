@@ -81,6 +81,8 @@ S27  718edfa      kitale_ice   release bars PASS   +17.0        n/a        +5.1 
 D2   718edfa      kitale_ice   DRC, third draw     n/a          n/a        n/a         n/a       0    n/a         z2_make_signoff.rst
 F12  072e67f      both         flat trace, OCV     +52.4        n/a        +30.1 (FF)  n/a       n/a  n/a         v1_timing_models.rst
 V1   b8151ae      kitale_ice   timing models       n/a          n/a        n/a         n/a       n/a  n/a         v1_timing_models.rst
+S28  c53a477      kitale_tile  release bars PASS   +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       z2_make_signoff.rst
+S29  c53a477      kitale_ice   release bars PASS   +17.0        n/a        +5.1 (FF)   n/a       n/a  1,758       z2_make_signoff.rst
 ===  ===========  ===========  ==================  ===========  =========  ==========  ========  ===  ==========  ====================
 
 RTL freeze
