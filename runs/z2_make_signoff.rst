@@ -179,6 +179,26 @@ Hand-off   both         built in 131 s at commit 718edfa from R21/S24 and R22/S2
                         tile's 3; VIEWS: 19 passed, 0 failed
 =========  ===========  ==========================================================================
 
+For release 1.2 the clone was fast-forwarded to commit c53a477, which adds the early and late
+timing models of the top to the hand-off (record V1), records and documents, and changes no input
+of a database build or of a sign-off check. The release bars ran again there, side by side (-j 4
+for the tile, -j 8 for the top, beside two formal proof runs). The hand-off was built at commit
+b0196d8, which adds the store-port proofs and documents.
+
+=========  ===========  ==========================================================================
+Run        Level        Result
+=========  ===========  ==========================================================================
+S28        kitale_tile  SIGNOFF PASS kitale_tile: 28 passed (record compared, 19 of 19 figures);
+                        28.8 minutes
+S29        kitale_ice   SIGNOFF PASS kitale_ice: 30 passed (record compared, 21 of 21 figures);
+                        setup +17.0 ps, hold +5.1 ps at FF, 283.09 mW; 52.2 minutes
+Hand-off   both         built in 9.7 minutes at commit b0196d8 from R21/S24 and R22/S25,
+                        with the early and late models (the figures of record V1 again); the
+                        manifest names that commit and both runs; the top's sign-off inputs
+                        include 9 hand-off files or their database, every one the same file,
+                        and the tile's 3; VIEWS: 25 passed, 0 failed
+=========  ===========  ==========================================================================
+
 D1 (record Z1) drew another 407 windows with --seed 2 on R20's GDS, which differs from R22's only
 in time stamps. D2 drew a third set on R22's own GDS, in Z2's clone at commit 718edfa, beside the
 sessions of runs F12 and V1 (``signoff run signoff/kitale_ice.toml --only drc --seed 3 -j 10
@@ -194,4 +214,4 @@ The overlap of the three draws was not counted, so together they cover at most 1
 windows.
 
 The test command (``.ci/run``, with an empty HOME) also ran on a fresh clone of 718edfa beside S27
-and passed in 601 s.
+and passed in 601 s, and on a fresh clone of b0196d8 beside the hand-off, where it passed in 588 s.

@@ -25,10 +25,12 @@ S24, top run R22, top sign-off S25, flat timing F11. R21 and R22 are byte-identi
 netlists, views and SPEF to runs R19 and R20 of the earlier closure run Z1 (commit 515c24e,
 runs/z1_make_signoff.rst), and S24 and S25 read the same figures as S20 and S21, so Z1's records
 of the flow's stages, the clock balance, the power shares and the second DRC draw (D1) describe the
-same layouts. Release 1.1 is the commit that carries this README, tagged 1.1; it adds to 072e67f
-only records, documents and the hand-off's default run names, and changes no input of a build
-step or of a sign-off check. Release 1.0 (commit 7f880d6) carried the same layouts, from Z1, which
-had begun with a tile built earlier in its clone.
+same layouts. Release 1.2 is the commit that carries this README, tagged 1.2. It adds to 072e67f
+records, documents, the hand-off's default run names, early and late timing models of the top for
+chip-level timing (run V1) and proofs for two mutant survivors, and it changes no input of a
+database build or of a sign-off check. Release 1.1 (commit 9eb2763) carried the same layouts and
+figures without those models, and release 1.0 (commit 7f880d6) the same layouts from Z1, which had
+begun with a tile built earlier in its clone.
 
 - Tile R21: 82 minutes from synthesis to views. Sign-off S24 reads SIGNOFF PASS kitale_tile, 27
   checks passed, figures recorded; setup +20.9 ps at SS, hold +8.1 ps at FF, IR drop 0.156% VDD
@@ -46,11 +48,17 @@ had begun with a tile built earlier in its clone.
   func mode reads no scan input (for the scan_in multicycle), flat timing F11 (both modes at SS and
   FF), the SLVT share and the four-state check.
 - The release bars (`signoff run ... --release`, each in its own output folder, on Z2's build at
-  commit 718edfa, which adds to 072e67f only records, documents and the hand-off's run names)
-  pass at both levels: S26 reads SIGNOFF PASS
-  kitale_tile, 28 checks, and S27 SIGNOFF PASS kitale_ice, 30 checks, each comparing its figures
-  with runs/signoff.csv (21 of 21 at the top). The hand-off (`make THREADS=8 handoff`) was built
-  at 718edfa from R21/S24 and R22/S25, and all 19 views read back.
+  commit c53a477, which adds to 072e67f no input of a database build or of a sign-off check) pass
+  at both levels: S28 reads SIGNOFF PASS kitale_tile, 28 checks, and S29 SIGNOFF PASS kitale_ice,
+  30 checks, each comparing its figures with runs/signoff.csv (19 of 19 in the tile, 21 of 21 at
+  the top). The hand-off (`make THREADS=8 handoff`) was built at b0196d8 from R21/S24 and
+  R22/S25, and all 25 views read back, the top's early and late timing models among them. The
+  test command (`.ci/run`, empty HOME) passed on a fresh clone of b0196d8 in 588 s.
+- The timing models that OpenROAD writes leave out the 5% on-chip variation and hold one
+  clock-to-output table, the late arrival. Against their own sessions the top's models were
+  optimistic at chip level by up to 60.1 ps in checks and 116.0 ps on an early output at SS (run
+  V1), so the hand-off adds an early and a late model of kitale_ice at each corner, whose every
+  clocked figure reads back within 0.00 ps of the session (integration notes, section 9.4).
 
 RTL freeze is declared at commit 81bab48. One RTL change followed it, with its reason from run
 R7's timing report: each tile's fetch strobe passes one more register in the channel (commit
@@ -99,16 +107,20 @@ and are estimates.
 | `make signoff` from a clean checkout | Z2 at 072e67f from an empty build folder: status 0 in 212.9 minutes (3 h 33 min), SIGNOFF PASS at both levels, every own script passes |
 | Tile R21: GDS, views, sign-off S24 | SIGNOFF PASS (S24, 27 checks) |
 | Top R22: GDS, sign-off S25 | SIGNOFF PASS (S25, 29 checks) |
-| Release bars | S26 (tile): SIGNOFF PASS, 28 checks; S27 (top): SIGNOFF PASS, 30 checks; both at 718edfa on Z2's build |
+| Release bars | S28 (tile): SIGNOFF PASS, 28 checks; S29 (top): SIGNOFF PASS, 30 checks; both at c53a477 on Z2's build (release 1.1: S26, S27 at 718edfa) |
 | Own scripts (scan shift, clock reports, floorplan and slice checks, pin slew, func-mode scan_in proof, flat timing F11, SLVT share, four-state check) | all pass in Z2 |
-| Second DRC draw on the top (D1) | `--only drc --seed 2` on R20's GDS (R22's differs only in time stamps), alone on the machine: 0 violations on another 407 of the 2,035 windows |
-| Hand-off (`make handoff`) | built at commit 718edfa in Z2's clone from R21/S24 and R22/S25; the top's sign-off inputs are the handed-off tile files; all 19 views read back |
+| More DRC draws on the top (D1, D2) | `--only drc --seed 2` on R20's GDS (R22's differs only in time stamps) and `--seed 3` on R22's: 0 violations on each further 407 of the 2,035 windows |
+| Store-port proofs (`make mutant-proofs`) | on the whole tile at every tile index: no flush meets an open writeback, no prefetch is cut, every bank read finds its prefetch complete; specification section 6.3 corrected after them (design review C19) |
+| Chip-level timing models (V1) | early and late models of kitale_ice at SS, TT and FF with the block's on-chip variation; every clocked figure reads back within 0.00 ps |
+| Hand-off (`make handoff`) | built at commit b0196d8 in Z2's clone from R21/S24 and R22/S25; the top's sign-off inputs are the handed-off tile files; all 25 views read back |
 | RTL freeze | declared at 81bab48 |
 
 Open items (signoff/pending, with its figure):
 
 - mutant_survivors: six survivors over both levels, each with its proof or reason in
-  runs/u2_mutants.rst; two are not proved. The mutants' bars pass at both levels (S24, S25).
+  runs/u2_mutants.rst. Three are proved to change no output, and one more is proved to cut no
+  prefetch but may let the store port serve a waiting flush or readout up to 2 cycles sooner,
+  which is not proved harmless. The mutants' bars pass at both levels (S24, S25).
 
 The top's SRAM paths, SRAM clock leads, power and IR drop rest on the SRAM's typical-only model
 and are estimates. The top's least hold slack is +5.1 ps at FF, on the snapshot input ports.
@@ -125,7 +137,8 @@ constraint checks of both levels, and the floorplan checks.
 | `make THREADS=8 signoff` | both levels to GDS, the sign-off command at each level (recording runs/signoff.csv), the project's own scripts, in three phases; fails if any step fails (Z2: 212.9 minutes (3 h 33 min) from an empty build folder) |
 | `make tile-all` | tile synthesis to GDS and views, under build/kitale_tile |
 | `make top-finish` | top synthesis to GDS, under build/kitale_ice |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, the slice placement script and the model under build/handoff, with a manifest; stops on a changed tree, and reads every view back (`make handoff-check` alone) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, the top's early and late timing models, the slice placement script and the model under build/handoff, with a manifest; stops on a changed tree, and reads every view back (`make handoff-check` alone) |
+| `make view-margins` | the top's written timing models against their own sessions at each corner, and its early and late models, read back at chip level |
 | `make tile-scan-shift`, `make top-scan-shift` | shift simulation through every scan chain of the final netlists |
 | `make func-scan-in` | proof on the final netlists that func mode (scan_enable and test_mode at 0) reads no scan input, for the scan_in multicycle of the functional constraints |
 | `make flat-timing` | the top timed flat through both levels' netlists and SPEF, in both modes at SS and FF, with the top's own timing of the worst paths beside it |
@@ -136,7 +149,7 @@ constraint checks of both levels, and the floorplan checks.
 | `make -f tests/unit/Makefile` | datapath unit testbenches |
 | `sh tests/unit/tile_run.sh model` | tile smoke testbench against the model |
 | `sh tests/xcheck/run.sh` | four-state reset check (Icarus Verilog) |
-| `make mutant-proofs` | SBY proofs that two mutant survivors change no output |
+| `make mutant-proofs` | SBY proofs behind four mutant survivors, the store-port ones on the whole tile for every tile index |
 
 The tools needed are the machine's `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts ($FLOW_HOME) with the ASAP7 platform, Yosys with read_slang, Verilator,
