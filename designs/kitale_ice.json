@@ -69,7 +69,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=gated_reset"
+      "+test=gated_reset",
+      "+test=status_reset",
+      "+test=forced_take"
     ]
   },
   "spec": "doc/specification.rst",

@@ -167,8 +167,10 @@ Rule                                Value
 core_reset_n low                    at least 4 core_clock cycles (3.8 ns), core_clock running
 ring_reset_n low                    at least 4 ring_clock cycles (40 ns), ring_clock running
 Order of the two resets             free; each may be asserted alone or with the other
-Block ready after core_reset_n      264 core_clock cycles after the release, or about
-                                    4 ring_clock cycles after ring_reset_n rises if later
+Block ready after core_reset_n      264 core_clock cycles after the release, or 5
+                                    core_clock cycles after the third ring_clock edge that
+                                    follows the rise of ring_reset_n if later (interface,
+                                    section 5)
 First ring byte after ring_reset_n  at the third rising edge of ring_clock
 Scan shift mode                     test_mode high takes both resets straight from the ports
 ==================================  ========================================================

@@ -53,13 +53,19 @@ snapshot_group is sampled on beat 0 and ignored on beats 1 to 3. snapshot_last i
 beat 3. A beat whose snapshot_last disagrees with the beat count increments FRAMING_ERRORS and is
 otherwise taken as if snapshot_last were correct.
 
-A snapshot is accepted when its beat 3 is transferred. snapshot_ready does not depend on
-snapshot_valid. It is low during a reset, until the block is ready after a compute reset
-(section 5), and while the filling buffer cannot take the beat, which happens when that buffer
-holds 64 snapshots or when a snapshot of another group waits for the reading side to finish its
-batch. Two beats are held behind the port, so up to two beats of a waiting snapshot are
-transferred before snapshot_ready falls. Snapshots of one group are applied in the order in which
-they are accepted, and snapshots of all groups are issued to the array in that order.
+A snapshot is accepted when its beat 3 is transferred. snapshot_valid may fall before a
+transfer, and snapshot_data, snapshot_group and snapshot_last may change while a beat is not
+transferred. snapshot_ready does not depend on snapshot_valid. It is low during a reset, until
+the block is ready after a compute reset (section 5), and in the cases below.
+
+- The filling buffer holds 64 snapshots, or a snapshot of another group waits for the reading
+  side to finish its batch. Both end when the buffers swap. Two beats are held behind the port,
+  so up to two beats of such a waiting snapshot are transferred before snapshot_ready falls.
+- In the cycle in which a readout request that has waited 1,344 cycles is taken while beat 3 of
+  a snapshot of the requested group is the next beat (section 3).
+
+Snapshots of one group are applied in the order in which they are accepted, and snapshots of
+all groups are issued to the array in that order.
 
 3 Factor readout
 ================
@@ -69,16 +75,19 @@ high. A request may be withdrawn before it is taken. readout_request_ready is de
 ahead from the request, so a request is never taken in its first valid cycle. The request is taken
 only when the block is ready, no readout is open, and the last snapshot accepted at the snapshot
 input is not of the requested group, or else once the request has waited 1,344 cycles (64 frames),
-in its 1,345th valid cycle. Ready is also low in a cycle in which beat 3 of a snapshot of the
-requested group could be transferred. The readout then returns the factor of that group after
-exactly the snapshots of it that were accepted before the request was taken. A group that has
-received no snapshot since the last compute reset reads as zero.
+in its 1,345th valid cycle. Until the request has waited 1,344 cycles, ready is also low in a cycle
+in which beat 3 of a snapshot of the requested group could be transferred. A request that has
+waited that long is taken regardless, and in the cycle in which it is taken snapshot_ready is low,
+so a beat 3 of its group that is due follows the take. readout_request_ready is high in the cycle
+after every cycle in which the request was valid and could be taken. The readout then returns the
+factor of that group after exactly the snapshots of it that were accepted before the request was
+taken. A group that has received no snapshot since the last compute reset reads as zero.
 
 The readout returns 32 words. Word 4t + w (t = 0 to 7, w = 0 to 3) is word w of the group's record
 in tile t's factor store, laid out as in the specification (section 6.1). Word 31 has
-readout_last. readout_ready may be held low at any time, and readout_data, readout_last and
-readout_valid then hold. The next request can be taken at the first rising edge after word 31 is
-transferred.
+readout_last. readout_ready may be held low at any time. readout_valid does not wait for
+readout_ready; once it is high, readout_valid, readout_data and readout_last hold until the word is
+transferred. The next request can be taken at the first rising edge after word 31 is transferred.
 
 4 Configuration ring
 ====================
@@ -169,10 +178,14 @@ handshake, as the specification describes (section 8). CONTROL takes effect in t
 cycles after the compute side applies it, and changes no output of the block.
 
 The registers from 0x10 on are copies of compute-domain state, which a status handshake carries
-across continuously. Each handshake passes two two-stage synchronizers in each direction, about
-6 ring_clock cycles with core_clock at 941 ps, so a status register can show a value up to about
-10 ring_clock cycles old. The counters are 0 after a compute reset, and every status register
-returns to its reset value on a ring reset until the next handshake lands.
+across continuously, also while core_reset_n is low. With core_clock at 941 ps a handshake lands
+every 6 ring_clock cycles, and a read returns a value that was current in the compute domain less
+than 9 ring_clock cycles less 2 core_clock cycles (88.1 ns) before the ring_clock edge that takes
+byte 2 of the read packet. Once core_reset_n has been low for 9 ring_clock cycles, STATUS reads 0x00,
+APPLIED_K 0x88 and the counters 0. APPLIED_K shows 0x88 from a compute reset until the reload of
+the configuration lands. A ring reset returns every status register to its reset value until the
+first handshake after it lands, at most 9 ring_clock cycles after ring_reset_n rises, and that
+handshake carries the compute-domain state from after the rise.
 
 5 Resets at the ports
 =====================
@@ -190,6 +203,10 @@ core_reset_n low             snapshot_ready, readout_request_ready and readout_v
 core_reset_n high            snapshot_ready rises after the 264th rising edge of core_clock
                              that follows, and a request held valid can be taken at the
                              265th, if ring_reset_n is already high
+ring_reset_n high after      snapshot_ready rises after the 5th rising edge of core_clock
+the compute reset's clear    that follows the third rising edge of ring_clock after the rise
+                             (the 6th where the crossing's synchronizer resolves late), and a
+                             request held valid can be taken at the next edge
 ring_reset_n low             ring_valid_out low after the next ring_clock edge; the snapshot
                              and readout ports are not affected
 ring_reset_n high            the first ring byte may arrive at the third rising edge of
@@ -254,7 +271,7 @@ Bits     Field          Content
 0        frame_valid    the frame carries a snapshot
 6:1      group          the frame's group
 7        next_valid     the next frame carries a snapshot
-13:8     next_group     the next frame's group
+13:8     next_group     the next frame's group, 0 when next_valid is 0
 17:14    k              forgetting exponent of the frame
 18       flush          flush request
 24:19    flush_group    group to flush
@@ -277,6 +294,10 @@ readout_in_valid                 readout_out_valid        2 (input, output regis
 edge sampling core_reset_n high  tile_ready high          257
 ===============================  =======================  ============================
 
+The tile takes store_read_data at the rising edge that ends the cycle after a read, a cycle with
+store_chip_enable high and store_write_enable low, and uses it only then. Data after a write cycle
+or a cycle with store_chip_enable low is never used.
+
 While its reset is low every start, valid and flag output of the tile is low. Row 15 in tile 0
 sends nothing on backward_out. The top fetches one tile at a time, and only once every tile shows
 readout_flushed, so the words of two tiles never meet on the readout link.
@@ -293,8 +314,11 @@ Case                                            Outcome
 Readout request for g while g's run arrives     Not taken until the last accepted snapshot is of
 at the snapshot input                           another group, or the request has waited 1,344
                                                 cycles (section 3)
-Readout request for g and beat 3 of a           Cannot meet: ready is low in that cycle; the
-snapshot of g in the same cycle                 snapshot is accepted and the request waits
+Readout request for g and beat 3 of a           Cannot meet: before the request has waited
+snapshot of g in the same cycle                 1,344 cycles ready is low in that cycle, the
+                                                snapshot is accepted and the request waits;
+                                                after that snapshot_ready is low in the cycle
+                                                of the take, and the snapshot follows it
 Readout request for g and beat 3 of a           Both complete; that snapshot counts as accepted
 snapshot of another group in the same cycle     before the request
 Snapshots of g accepted after the request       Accepted at the input, and issued, with every
@@ -302,8 +326,8 @@ Snapshots of g accepted after the request       Accepted at the input, and issue
                                                 words have reached the readout buffer
 readout_ready held low during a readout         The readout holds; once a snapshot of g reaches
                                                 the head of the buffers the array input waits
-                                                too, and snapshot_ready falls when the buffers
-                                                fill
+                                                too, and snapshot_ready falls when the filling
+                                                buffer holds 64 snapshots
 Second request while a readout is open          Not taken before the edge after word 31
 Readout of a group with no snapshot since       Returns 32 words of zero
 the compute reset
@@ -316,17 +340,19 @@ reset ends                                      cycles (section 5)
 Ring packet or transfer during a compute        The ring side goes on; a transfer started before
 reset                                           or during the reset is taken after it and serves
                                                 as the reload
+Status read during a compute reset              The status handshakes go on and carry the reset
+                                                state (section 4.3)
 Ring reset during a packet                      The packet is dropped and no byte is passed on;
                                                 the compute side keeps its applied configuration
 Ring reset, then a write of one register        The transfer carries all three registers, the
                                                 other two at their reset values (K0 = K1 = 8,
                                                 gating enabled)
+Ring reset during the reload after a compute    The registers from before the ring reset or
+reset                                           their reset values are applied
 Compute traffic during a ring reset             Not affected
 Both resets together                            The reload waits for the ring and applies the
                                                 reset values; the ports are ready at the later
-                                                of 264 core_clock cycles after core_reset_n
-                                                rises and about 4 ring_clock cycles after
-                                                ring_reset_n rises
+                                                of the two times in section 5
 Two writes to K0, K1 or CONTROL within one      Each transfer carries the values standing when it
 transfer                                        starts; a write during a transfer starts another
                                                 one, so the last written values are applied

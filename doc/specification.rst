@@ -361,11 +361,9 @@ every bank empty, and then asserts tile_ready.
 
 The feeder registers the input beats, writes them into the filling snapshot buffer (one word a
 beat) and reads the other buffer. Each buffer holds 64 snapshots of 4 words. A batch is a run of
-snapshots of one group in one buffer. The filling batch closes when it holds 64 snapshots, when a
-snapshot of another group arrives, or when the reading side has finished its batch and the
-filling batch holds at least one whole snapshot. The buffers then swap. A snapshot of another
-group waits at the input (snapshot_ready low) while the reading side still reads the other
-buffer. In the frame that carries a snapshot, the feeder sends its 16 elements to row 0 in cycles
+snapshots of one group in one buffer. The buffers swap when the sequencer takes the first snapshot
+of the filling batch. A snapshot of another group, or one that finds the filling batch at 64
+snapshots, waits at the input (snapshot_ready low) until the buffers swap. In the frame that carries a snapshot, the feeder sends its 16 elements to row 0 in cycles
 0 to 15 of the frame.
 
 7.2 Frame issue
@@ -393,7 +391,8 @@ the decision.
 
 A readout request for group g is accepted when no other readout is open, the block is ready, and
 the last snapshot accepted at the snapshot input is not of group g. A request that waits longer
-than 64 frames (1,344 cycles) is accepted regardless. The readout returns the factor after exactly
+than 64 frames (1,344 cycles) is accepted regardless, and a snapshot of g whose last beat is due
+then follows it. The readout returns the factor after exactly
 those snapshots of g that were accepted at the input before the request was accepted.
 
 Once a request is accepted, the sequencer puts a flush request for g in the header of the first
@@ -417,7 +416,8 @@ the registers are given in the interface description. A write to K0, K1 or CONTR
 transfer of all three registers into the compute domain through one four-phase handshake (request
 and acknowledge, each through a two-stage synchronizer). The compute side applies them when the
 request is seen, and a new k applies from the first frame decided after that. Status crosses
-back in the same way, repeated whenever the previous transfer has finished.
+back in the same way, repeated whenever the previous transfer has finished, also during a compute
+reset.
 
 8.1 Timing of a k change
 ------------------------

@@ -31,6 +31,9 @@ module kitale_ice_tb;
   localparam logic [7:0] OP_BACKGROUND_WAIT  = 8'h13;
   localparam logic [7:0] OP_SCAN_SPELL       = 8'h14;
   localparam logic [7:0] OP_K_WINDOW         = 8'h15;
+  localparam logic [7:0] OP_STATUS_IN_RESET  = 8'h16;
+  localparam logic [7:0] OP_RESET_SWEEP      = 8'h17;
+  localparam logic [7:0] OP_BEAT_PAUSE       = 8'h18;
 
   localparam int OPERATIONS_MAX = 32768;
   localparam int WORDS_MAX      = 16384;
@@ -41,6 +44,10 @@ module kitale_ice_tb;
   localparam int CLEAR_CYCLES   = 256;
   localparam int ERRORS_MAX     = 8;
   localparam int STALL_LIMIT    = 5000;
+
+  // Oldest compute-domain state that a status read returns, in ring_clock
+  // cycles before the edge that takes byte 2 of the read packet
+  localparam int STATUS_AGE     = 9;
 
   // Frame decision bounds and gate closing time
   localparam int DECIDE_LEAD    = 42;
@@ -155,6 +162,9 @@ module kitale_ice_tb;
   int           beat_reset_position    = -1;
   longint       core_release_cycle     = -1000;
   bit           core_reset_busy        = 1'b0;
+  int           pause_beat             = -1;
+  int           pause_cycles           = 0;
+  logic [5:0]   pause_group            = '0;
 
   // readout
   logic [5:0]   request_groups [$];
@@ -164,6 +174,8 @@ module kitale_ice_tb;
   int           requests_pushed        = 0;
   int           requests_accepted      = 0;
   longint       request_raised_cycle   = 0;
+  longint       request_waited [$];
+  int           late_reported          = -1;
   bit           readout_open           = 1'b0;
   int           readout_block          = 0;
   int           readout_word           = 0;
@@ -190,6 +202,10 @@ module kitale_ice_tb;
   logic [7:0]   ring_k1                = 8'd8;
   logic [7:0]   ring_control           = 8'h01;
   longint       config_request_cycle   = -1000;
+
+  // compute reset sweep, start of its grid and next slot
+  realtime      sweep_base             = -1.0;
+  longint       sweep_slot             = 0;
 
   // frame decisions, latest and earliest cycle of the last accepted snapshot
   longint       decide_early           = -100000;
@@ -292,27 +308,54 @@ module kitale_ice_tb;
     return "";
   endfunction
 
+  // Until a request has waited REQUEST_WAIT cycles it is held back by a last
+  // accepted snapshot of its group and by a due beat 3 of its group. Then it
+  // is taken unless a readout is open, and snapshot_ready is low at that take.
+  // Block readiness is not tested, because every request of a case file is
+  // raised after the last reset, and the block is ready long before the limit.
   task automatic check_request_acceptance();
     logic [5:0] group;
-    if (!(readout_request_valid && readout_request_ready))
-      return;
-    if (requests_accepted >= requests_pushed) begin
-      fail("readout request accepted that the bench did not offer");
+    longint     waited;
+    bit         beat_3_due;
+    if (readout_request_valid !== 1'b1 || requests_accepted >= requests_pushed) begin
+      if (readout_request_valid === 1'b1 && readout_request_ready === 1'b1)
+        fail("readout request accepted that the bench did not offer");
       return;
     end
-    group = request_groups[requests_accepted];
+    group      = request_groups[requests_accepted];
+    waited     = cycle - request_raised_cycle;
+    beat_3_due = beat_position == 3 && beat_group == group;
+
+    // not taken at the wait limit
+    if (readout_request_ready !== 1'b1) begin
+      if (waited >= REQUEST_WAIT && !readout_open && late_reported != requests_accepted) begin
+        fail($sformatf("request for group %0d not taken in valid cycle %0d, after waiting %0d cycles with no readout open%0s",
+                       group, waited + 1, REQUEST_WAIT, beat_3_due ? ", beat 3 of a snapshot of that group due" : ""));
+        late_reported = requests_accepted;
+      end
+      return;
+    end
+
+    // taken
     progress_cycle = cycle;
-    if (cycle == request_raised_cycle)
+    if (waited == 0)
       fail($sformatf("request for group %0d accepted in its first valid cycle", group));
     if (readout_open)
       fail($sformatf("request for group %0d accepted while readout %0d is open (word %0d)", group, readout_block, readout_word));
-    if (last_accepted_valid && last_accepted_group == group && cycle - request_raised_cycle < REQUEST_WAIT - 4)
+    if (last_accepted_valid && last_accepted_group == group && waited < REQUEST_WAIT)
       fail($sformatf("request for group %0d accepted after %0d cycles while the last accepted snapshot is of that group",
-                     group, cycle - request_raised_cycle));
+                     group, waited));
+    if (beat_3_due && waited < REQUEST_WAIT)
+      fail($sformatf("request for group %0d accepted after %0d cycles while beat 3 of a snapshot of that group is due",
+                     group, waited));
+    if (beat_3_due && snapshot_ready !== 1'b0)
+      fail($sformatf("request for group %0d accepted with snapshot_ready %b while beat 3 of a snapshot of that group is due",
+                     group, snapshot_ready));
     if (trace)
       $display("trace: cycle %0d: request %0d for group %0d accepted", cycle, requests_accepted, group);
-    if (last_accepted_valid && last_accepted_group == group)
-      $display("note: cycle %0d: request for group %0d accepted after waiting %0d cycles", cycle, group, cycle - request_raised_cycle);
+    if ((last_accepted_valid && last_accepted_group == group) || beat_3_due)
+      $display("note: cycle %0d: request for group %0d accepted after waiting %0d cycles", cycle, group, waited);
+    request_waited.push_back(waited);
     readout_open          = 1'b1;
     readout_block         = requests_accepted;
     readout_word          = 0;
@@ -539,6 +582,14 @@ module kitale_ice_tb;
   // ==========================================================================
   // Readout request driver and readout_ready
   // ==========================================================================
+  task automatic push_request(input logic [7:0] argument);
+    request_groups.push_back(argument[5:0]);
+    request_base.push_back(words_pushed);
+    request_cut.push_back(argument[7]);
+    words_pushed += argument[7] ? 32 * (window_size + 1) : 32;
+    requests_pushed++;
+  endtask
+
   task automatic drive_requests();
     int head;
     forever begin
@@ -595,16 +646,16 @@ module kitale_ice_tb;
     config_request_cycle = cycle + CLEAR_CYCLES;
   endtask
 
-  // Asserted at a falling edge, held for RESET_CYCLES rising edges and released
-  // at the next falling edge, which is the shortest reset that is allowed.
-  task automatic core_reset_now();
+  // Asserted now, held for `hold` rising edges and released at the next
+  // falling edge. RESET_CYCLES gives the shortest reset that is allowed.
+  task automatic core_reset_now(input int hold = RESET_CYCLES);
     core_reset_busy = 1'b1;
     core_reset_n    = 1'b0;
     on_core_reset();
     #0.01;
     if (snapshot_ready !== 1'b0 || readout_request_ready !== 1'b0 || readout_valid !== 1'b0)
       fail("ready or valid not forced low as the compute reset asserts");
-    repeat (RESET_CYCLES) @(posedge core_clock);
+    repeat (hold) @(posedge core_clock);
     @(negedge core_clock);
     core_reset_n       = 1'b1;
     core_release_cycle = cycle;
@@ -632,6 +683,71 @@ module kitale_ice_tb;
     ready_force_low = 1'b0;
   endtask
 
+  // Byte 2 of a read packet started after this is taken more than STATUS_AGE
+  // ring_clock cycles after the call
+  task automatic wait_status_age();
+    repeat (STATUS_AGE - 2) @(posedge ring_clock);
+  endtask
+
+  // Status registers during a long compute reset that falls offset_ps after
+  // a rising edge of ring_clock. Once the reset is older than the status age,
+  // every status register shows the compute domain's reset state.
+  task automatic check_status_read(input logic [7:0] address, input string name, input logic [7:0] expected,
+                                   input int offset_ps);
+    logic [7:0] value;
+    ring_read(address, value);
+    if (value != expected)
+      fail($sformatf("%0s reads %02h during a compute reset that fell %0d ps after a ring_clock edge, %02h expected",
+                     name, value, offset_ps, expected));
+  endtask
+
+  task automatic status_in_reset(input int offset_ps, input int hold);
+    wait (requests_accepted == requests_pushed && !readout_open);
+    @(posedge ring_clock);
+    #(real'(offset_ps) / 1000.0);
+    fork
+      core_reset_now(hold);
+    join_none
+    wait_status_age();
+
+    check_status_read(ADDRESS_STATUS,         "STATUS",         8'h00, offset_ps);
+    check_status_read(ADDRESS_APPLIED_K,      "APPLIED_K",      8'h88, offset_ps);
+    check_status_read(ADDRESS_SNAPSHOTS_LOW,  "SNAPSHOTS_LOW",  8'h00, offset_ps);
+    check_status_read(ADDRESS_SNAPSHOTS_HIGH, "SNAPSHOTS_HIGH", 8'h00, offset_ps);
+    check_status_read(ADDRESS_READOUTS,       "READOUTS",       8'h00, offset_ps);
+    check_status_read(ADDRESS_FRAMING_ERRORS, "FRAMING_ERRORS", 8'h00, offset_ps);
+    if (core_reset_n !== 1'b0)
+      fail("case file: the compute reset ended before the status reads");
+    wait (!core_reset_busy);
+  endtask
+
+  // Shortest compute resets at every phase of the status handshake, which
+  // lands every 6 ring_clock cycles. Each reset takes the next slot of a
+  // grid of spacing_cycles ring_clock periods, and reset n falls n / 2 steps
+  // after the start of its slot. With a spacing of half a handshake the two
+  // resets of a pair sweep the two halves of it. Slots that passed while the
+  // case file drove snapshots are skipped in twos to keep each reset in its
+  // half.
+  task automatic reset_sweep(input int first, input int count, input int step_ps, input int spacing_cycles);
+    realtime start;
+    wait (requests_accepted == requests_pushed && !readout_open);
+    if (sweep_base < 0.0) begin
+      @(posedge ring_clock);
+      sweep_base = $realtime;
+    end
+    for (int n = first; n < first + count; n++) begin
+      start = sweep_base + real'(sweep_slot) * real'(spacing_cycles) * RING_PERIOD + real'(n / 2) * real'(step_ps) / 1000.0;
+      while (start < $realtime) begin
+        sweep_slot += 2;
+        start      += 2.0 * real'(spacing_cycles) * RING_PERIOD;
+      end
+      #(start - $realtime);
+      core_reset_now();
+      progress_cycle = cycle;
+      sweep_slot++;
+    end
+  endtask
+
   // ==========================================================================
   // Snapshot driver
   // ==========================================================================
@@ -640,11 +756,32 @@ module kitale_ice_tb;
     logic [143:0] entry;
     bit           cut;
     int           b;
+    longint       beat_cycle [4];
+    int           request;
     cut = 1'b0;
     for (b = 0; b < 4; b++) begin
       entry = operations[first + b];
       if (entry[143:136] != OP_BEAT)
         fail($sformatf("case file: snapshot at entry %0d has only %0d beats", first, b));
+
+      // paused beat, with a request for pause_group raised as the pause starts
+      if (b > 0 && b == pause_beat) begin
+        if (beat_cycle[b - 1] - beat_cycle[0] != b - 1)
+          fail($sformatf("beats 0 to %0d of the paused snapshot took %0d cycles, so were not consecutive",
+                         b - 1, beat_cycle[b - 1] - beat_cycle[0] + 1));
+        snapshot_valid = 1'b0;
+        request        = requests_pushed;
+        push_request({2'b00, pause_group});
+        repeat (pause_cycles) @(negedge core_clock);
+        if (requests_accepted <= request)
+          fail($sformatf("request for group %0d not taken while beat %0d of a snapshot of group %0d was held back for %0d cycles",
+                         pause_group, b, entry[133:128], pause_cycles));
+        else if (request_waited[request] != REQUEST_WAIT)
+          fail($sformatf("request for group %0d taken after waiting %0d cycles while beat %0d was held back, %0d expected",
+                         pause_group, request_waited[request], b, REQUEST_WAIT));
+        pause_beat = -1;
+      end
+
       align_core();
       snapshot_valid = 1'b1;
       snapshot_data  = entry[127:0];
@@ -671,6 +808,7 @@ module kitale_ice_tb;
       end
       if (cut)
         break;
+      beat_cycle[b] = cycle;
       @(negedge core_clock);
     end
     if (cut) begin
@@ -1021,12 +1159,16 @@ module kitale_ice_tb;
     wait_applied(applied);
   endtask
 
-  // Status registers, once the block is quiet
-  task automatic status_check();
+  // Status registers, once the block is quiet, or after the status age only
+  // when `prompt` is set
+  task automatic status_check(input bit prompt);
     logic [7:0] value;
     logic [7:0] high;
     wait (requests_accepted == requests_pushed && !readout_open);
-    repeat (60) @(posedge ring_clock);
+    if (prompt)
+      wait_status_age();
+    else
+      repeat (60) @(posedge ring_clock);
     ring_read(ADDRESS_SNAPSHOTS_LOW, value);
     ring_read(ADDRESS_SNAPSHOTS_HIGH, high);
     if ({high, value} != accepted_since_reset[15:0])
@@ -1248,12 +1390,11 @@ module kitale_ice_tb;
             snapshot_valid = 1'b0;
           continue;
         end
-        OP_REQUEST: begin
-          request_groups.push_back(argument[5:0]);
-          request_base.push_back(words_pushed);
-          request_cut.push_back(argument[7]);
-          words_pushed += argument[7] ? 32 * (window_size + 1) : 32;
-          requests_pushed++;
+        OP_REQUEST:          push_request(argument);
+        OP_BEAT_PAUSE: begin
+          pause_beat   = data[39:32];
+          pause_cycles = data[31:0];
+          pause_group  = argument[5:0];
         end
         OP_K_WINDOW: begin
           if (argument == 8'd0) begin
@@ -1296,7 +1437,7 @@ module kitale_ice_tb;
             default: switch_end.push_back(snapshots_driven);
           endcase
         end
-        OP_STATUS_CHECK:     status_check();
+        OP_STATUS_CHECK:     status_check(argument[0]);
         OP_RING_EXERCISE:    ring_exercise(data[7:0]);
         OP_READY_MODE:       ready_mode = argument;
         OP_WATCHDOG:         watchdog(data[63:0]);
@@ -1314,6 +1455,8 @@ module kitale_ice_tb;
           endcase
         end
         OP_BOTH_RESET:       both_resets(data[7:0]);
+        OP_STATUS_IN_RESET:  status_in_reset(data[15:0], data[31:16]);
+        OP_RESET_SWEEP:      reset_sweep(data[31:16], data[15:0], data[47:32], data[55:48]);
         OP_RING_RESET_LOOP: begin
           background_busy = 1'b1;
           fork

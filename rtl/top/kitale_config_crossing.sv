@@ -50,6 +50,7 @@ module kitale_config_crossing (
   logic        status_ack;
   logic        status_request_seen;
   logic        status_ack_seen;
+  logic        status_armed;
 
   // ==========================================================================
   // Configuration, ring side
@@ -124,17 +125,18 @@ module kitale_config_crossing (
   // Status, compute side
   // ==========================================================================
 
-  // A new status word starts as soon as the previous handshake is idle
+  // A new status word starts as soon as the previous handshake is idle. The
+  // request follows the synchronized acknowledge alone and has no reset, so
+  // a compute reset never ends a handshake that the ring side may still be
+  // sampling: the handshake runs on through the reset and carries the reset
+  // state of the compute domain. A ring reset clears the acknowledge, which
+  // starts the request from a known state.
   always_ff @(posedge core_clock) begin
-    if (!core_reset_n) begin
-      status_request <= 1'b0;
-    end else if (!status_request && !status_ack_seen) begin
-      status_request <= 1'b1;
-    end else if (status_request && status_ack_seen) begin
-      status_request <= 1'b0;
-    end
+    status_request <= !status_ack_seen;
   end
 
+  // Loaded at the edge at which the request rises, and held until the
+  // acknowledge has returned
   always_ff @(posedge core_clock) begin
     if (!status_request && !status_ack_seen)
       status_data <= {core_framing_errors, core_readouts, core_snapshots,
@@ -157,9 +159,13 @@ module kitale_config_crossing (
     .data_out (status_request_seen)
   );
 
+  // A word is taken only from a request that rose after the ring side left
+  // reset (status_armed: the request has been seen low since then), so a
+  // word loaded before a ring reset is acknowledged and dropped.
   always_ff @(posedge ring_clock) begin
     if (!ring_reset_n) begin
       status_ack            <= 1'b0;
+      status_armed          <= 1'b0;
       status_ready          <= 1'b0;
       status_open           <= 1'b0;
       status_applied_k      <= {K_RESET, K_RESET};
@@ -168,7 +174,9 @@ module kitale_config_crossing (
       status_framing_errors <= 8'd0;
     end else begin
       status_ack <= status_request_seen;
-      if (status_request_seen && !status_ack) begin
+      if (!status_request_seen)
+        status_armed <= 1'b1;
+      if (status_request_seen && !status_ack && status_armed) begin
         status_ready          <= status_data[0];
         status_open           <= status_data[1];
         status_applied_k      <= status_data[9:2];
@@ -176,6 +184,20 @@ module kitale_config_crossing (
         status_readouts       <= status_data[33:26];
         status_framing_errors <= status_data[41:34];
       end
+    end
+  end
+
+  // Steady status word at every take: the word taken equals the word at the
+  // previous ring_clock edge, at which the first synchronizer stage held the
+  // request. Assertion only; the register loads nothing else and is removed
+  // in synthesis.
+  logic [41:0] status_data_before;
+
+  always @(posedge ring_clock) begin
+    status_data_before <= status_data;
+    if (ring_reset_n && status_request_seen && !status_ack && status_armed) begin
+      assert (status_data == status_data_before)
+        else $error("status word changed while the ring side took it");
     end
   end
 

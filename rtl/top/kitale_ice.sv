@@ -81,6 +81,7 @@ module kitale_ice (
   logic [5:0]          next_group;
   logic                snapshot_accepted;
   logic [5:0]          accepted_group;
+  logic                hold_snapshot;
   logic [7:0]          accepted_count;
   logic [15:0]         snapshot_total;
   logic [7:0]          framing_errors;
@@ -186,6 +187,7 @@ module kitale_ice (
     .reset_n             (core_reset_sync_n),
     .port_reset_n        (core_reset_n),
     .block_ready         (block_ready),
+    .hold_snapshot       (hold_snapshot),
     .snapshot_valid      (snapshot_valid),
     .snapshot_ready      (snapshot_ready),
     .snapshot_data       (snapshot_data),
@@ -285,6 +287,7 @@ module kitale_ice (
     .snapshot_accepted     (snapshot_accepted),
     .accepted_group        (accepted_group),
     .accepted_count        (accepted_count),
+    .hold_snapshot         (hold_snapshot),
     .readout_open          (readout_open),
     .readout_group         (readout_group),
     .readout_mark          (readout_mark),

@@ -25,6 +25,7 @@ module kitale_readout_control (
   input  logic         snapshot_accepted,
   input  logic [5:0]   accepted_group,
   input  logic [7:0]   accepted_count,
+  output logic         hold_snapshot,
 
   // sequencer
   output logic         readout_open,
@@ -56,6 +57,9 @@ module kitale_readout_control (
   logic [10:0]        wait_count_next;
   logic               group_clear;
   logic               wait_near_limit;
+  logic               take_forced;
+  logic               beat_3_own;
+  logic               take_possible;
 
   logic               flushed_seen;
   logic [3:0]         fetch_tile;
@@ -97,9 +101,12 @@ module kitale_readout_control (
   end
 
   // Ready is decided one cycle ahead from the group on the port, which must
-  // hold while the request is valid. It also stays low when beat 3 of a
-  // snapshot of the requested group could complete in the same cycle, so a
-  // readout never meets a snapshot of its own group at one edge.
+  // hold while the request is valid. Until the wait reaches its limit it
+  // also stays low when beat 3 of a snapshot of the requested group could
+  // complete in the same cycle, so a readout never meets a snapshot of its
+  // own group at one edge. A take forced by the wait limit is not held back:
+  // in its cycle the snapshot port's ready is low instead (hold_snapshot,
+  // decided a cycle ahead from the same terms), so the request goes first.
   //
   // Written so that the comparisons with the requested group use registers
   // only and the snapshot port's transfer selects among them last:
@@ -111,9 +118,12 @@ module kitale_readout_control (
   //   in both cases the group at the next edge is still the one held at the
   //   port, so next_group equals accepted_group whenever next_beat is 3.
   assign wait_near_limit = wait_count == WAIT_LIMIT || wait_count == WAIT_LIMIT - 11'd1;
-  assign group_clear = (readout_request_valid && !request_transfer && wait_near_limit) ||
-                       (snapshot_accepted ? accepted_group != readout_request_group
-                                          : (!last_valid || last_group != readout_request_group));
+  assign take_forced     = readout_request_valid && !request_transfer && wait_near_limit;
+  assign group_clear     = snapshot_accepted ? accepted_group != readout_request_group
+                                             : (!last_valid || last_group != readout_request_group);
+  assign beat_3_own      = next_beat == 2'd3 && accepted_group == readout_request_group;
+  assign take_possible   = block_ready && !open_next && readout_request_valid;
+  assign hold_snapshot   = take_possible && take_forced && beat_3_own;
 
   always_ff @(posedge core_clock) begin
     if (!reset_n) begin
@@ -122,8 +132,7 @@ module kitale_readout_control (
       last_valid <= 1'b0;
       last_group <= 6'd0;
     end else begin
-      ready_q    <= block_ready && !open_next && readout_request_valid && group_clear &&
-                    !(next_beat == 2'd3 && accepted_group == readout_request_group);
+      ready_q    <= take_possible && (take_forced || (group_clear && !beat_3_own));
       wait_count <= wait_count_next;
       last_valid <= last_valid_next;
       last_group <= last_group_next;

@@ -7,6 +7,7 @@ module kitale_snapshot_feeder (
   input  logic         reset_n,
   input  logic         port_reset_n,
   input  logic         block_ready,
+  input  logic         hold_snapshot,
 
   // snapshot port
   input  logic         snapshot_valid,
@@ -158,7 +159,7 @@ module kitale_snapshot_feeder (
       ready_q    <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      ready_q    <= block_ready && skid_count_next != 2'd2;
+      ready_q    <= block_ready && skid_count_next != 2'd2 && !hold_snapshot;
     end
   end
 
