@@ -919,11 +919,13 @@ check_constrained
 # ----------------------------------------------------------------------------
 
 # The tile pins carry no slew limit, so a chain wire across the die into
-# one is buffered by its length alone.
+# one is buffered by its length alone. Such a buffer can land over a tile,
+# 82 um from its nearest edge at most, so the legalizer may move it that
+# far (its default stops at 100 rows, 27 um).
 detailed_placement
 estimate_parasitics -placement
 repair_design -max_wire_length 200
-detailed_placement
+detailed_placement -max_displacement {60 90}
 check_placement -verbose
 check_hops "after legalization"
 
