@@ -59,8 +59,11 @@ transferred. snapshot_ready does not depend on snapshot_valid. It is low during 
 the block is ready after a compute reset (section 5), and in the cases below.
 
 - The filling buffer holds 64 snapshots, or a snapshot of another group waits for the reading
-  side to finish its batch. Both end when the buffers swap. Two beats are held behind the port,
+  side to finish its batch. Both last until the buffers swap. Two beats are held behind the port,
   so up to two beats of such a waiting snapshot are transferred before snapshot_ready falls.
+- For up to 16 cycles at a time after the buffers swap, while the buffer that takes the beat is
+  still read for row 0 (up to 14 cycles after beat 1). This can follow any beat, and it can recur
+  in each frame that reads the new batch while a snapshot begun before the swap is incomplete.
 - In the cycle in which a readout request that has waited 1,344 cycles is taken while beat 3 of
   a snapshot of the requested group is the next beat (section 3).
 
@@ -289,7 +292,9 @@ forward_in_start                 forward_out_start        38 (the row latency L)
 backward_in_start                backward row starts      10 (input register, D_b = 9)
 backward_in_start                backward_out_start       47 (D_b + L)
 readout_fetch pulse              readout_flushed low      2
-readout_fetch pulse              first readout_out_valid  6, then 3 more in a row
+readout_fetch pulse              first readout_out_valid  6 with no exchange pending, at
+                                                          most 34 otherwise, then 3 more
+                                                          in a row
 readout_in_valid                 readout_out_valid        2 (input, output register)
 edge sampling core_reset_n high  tile_ready high          257
 ===============================  =======================  ============================
