@@ -5,7 +5,7 @@
 source flow/kitale_ice/backend.tcl
 source flow/kitale_ice/slvt.tcl
 
-read_db $top_build/5_3_eco.odb
+read_db $top_build/5_4_setup.odb
 read_corner_views {slow fast}
 read_slvt_views {slow fast}
 set_kit_parasitics

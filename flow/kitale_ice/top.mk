@@ -169,7 +169,17 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_hold.odb $(TOP_BUILD)/5_3_hold.spef f
                           flow/kitale_ice/slvt.tcl $(TOP_SDC) $(TOP_BACKEND)
 	$(call top_stage,eco,5_3_eco)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb flow/kitale_ice/finish.tcl flow/kitale_ice/slvt.tcl $(TOP_SDC) $(TOP_BACKEND)
+# Links that global routing sent around a tile lose the buffers of the
+# detour and are routed again.
+$(TOP_BUILD)/5_3_eco.spef: export TOP_EXTRACT_STAGE = 5_3_eco
+$(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb flow/kitale_ice/extract.tcl $(TOP_BACKEND)
+	$(call top_stage,extract,5_3_eco_extract)
+
+$(TOP_BUILD)/5_4_setup.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/kitale_ice/eco_setup.tcl \
+                            flow/kitale_ice/slvt.tcl $(TOP_SDC) $(TOP_BACKEND)
+	$(call top_stage,eco_setup,5_4_setup)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_setup.odb flow/kitale_ice/finish.tcl flow/kitale_ice/slvt.tcl $(TOP_SDC) $(TOP_BACKEND)
 	$(call top_stage,finish,6_final)
 
 TOP_LEFS   = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
