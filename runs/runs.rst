@@ -83,6 +83,16 @@ F12  072e67f      both         flat trace, OCV     +52.4        n/a        +30.1
 V1   b8151ae      kitale_ice   timing models       n/a          n/a        n/a         n/a       n/a  n/a         v1_timing_models.rst
 S28  c53a477      kitale_tile  release bars PASS   +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       z2_make_signoff.rst
 S29  c53a477      kitale_ice   release bars PASS   +17.0        n/a        +5.1 (FF)   n/a       n/a  1,758       z2_make_signoff.rst
+B2   bc00cfb      kitale_ice   bench, 12 runs      n/a          n/a        n/a         n/a       n/a  n/a         b2_status_forced_take.rst
+R23  b879ab1      kitale_tile  routed, GDS         +20.9        0          +6.2 (FF)   0         0    8,228       z3_z4_make_signoff.rst
+Z3   8f74eeb      both         make signoff, stop  n/a          n/a        n/a         n/a       n/a  n/a         z3_z4_make_signoff.rst
+S30  8f74eeb      kitale_tile  sign-off PASS       +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       z3_z4_make_signoff.rst
+R24  8f74eeb      kitale_ice   routed, ECO, GDS    -29.7        -37.5      +4.6 (FF)   0         0    n/a         z3_z4_make_signoff.rst
+Z4   0348554      both         make signoff        n/a          n/a        n/a         n/a       n/a  n/a         z3_z4_make_signoff.rst
+S32  0348554      kitale_tile  sign-off PASS       +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       z3_z4_make_signoff.rst
+R25  0348554      kitale_ice   routed, ECOs, GDS   +6.8         0          +4.8 (FF)   0         0    1,826       z3_z4_make_signoff.rst
+S33  0348554      kitale_ice   sign-off PASS       +6.6         n/a        +7.1 (FF)   n/a       0    1,826       z3_z4_make_signoff.rst
+F13  0348554      both         flat timing, modes  +1.1         0          +7.3 (FF)   n/a       n/a  n/a         z3_z4_make_signoff.rst
 ===  ===========  ===========  ==================  ===========  =========  ==========  ========  ===  ==========  ====================
 
 RTL freeze

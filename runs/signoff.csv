@@ -4,20 +4,20 @@ kitale_ice,bench_snapshot_rate_msps,50.6
 kitale_ice,bench_steady_end_ns,34548.8
 kitale_ice,bench_steady_start_ns,1943.2
 kitale_ice,bench_switch_cost_cycles,21
-kitale_ice,cell_area_um2,1758.41
+kitale_ice,cell_area_um2,1825.53
 kitale_ice,core_area_um2,191840
 kitale_ice,die_area_um2,195724
 kitale_ice,excepted_endpoints,167
 kitale_ice,exceptions,11
-kitale_ice,hold_slack_ns,0.005081
+kitale_ice,hold_slack_ns,0.007095
 kitale_ice,max_delays_ns,0.941
 kitale_ice,multicycles,3
 kitale_ice,period_ns,0.941
-kitale_ice,power_mw,283.087
-kitale_ice,setup_slack_ns,0.017026
-kitale_ice,synth_cells,7278
-kitale_ice,timed_endpoints,15068
-kitale_ice,wire_length_um,273069
+kitale_ice,power_mw,283.284
+kitale_ice,setup_slack_ns,0.006609
+kitale_ice,synth_cells,7325
+kitale_ice,timed_endpoints,15072
+kitale_ice,wire_length_um,291609
 kitale_tile,bench_snapshot_interval_cycles,21
 kitale_tile,bench_snapshot_rate_msps,50.6
 kitale_tile,bench_steady_end_ns,34548.8

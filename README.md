@@ -8,57 +8,51 @@ of one hardened tile (kitale_tile). The top level (kitale_ice) holds the snapsho
 sequencer, the factor readout, the configuration ring and ten fakeram_256x128 SRAMs. The target is
 ASAP7.
 
-![routed top level of run R20: west column with the snapshot buffers and top logic, eight tiles with their factor stores](runs/images/kitale_ice_routed.png)
+![routed top level of run R25: west column with the snapshot buffers and top logic, eight tiles with their factor stores](runs/images/kitale_ice_routed.png)
 
-The placed and routed layouts of run R20 (top) and run R19 (tile), the same layouts as Z2's R22 and
-R21, are in runs/images.
+The placed and routed layouts of run R25 (top) and run R19 (tile; R21 and R23 are the same
+layout) are in runs/images.
 
-**Sign-off status: signed off.** The closure run Z2, one `make THREADS=8 signoff` in a clean
-checkout of commit 072e67f with an empty build folder, ended with status 0 in 212.9 minutes (3 h 33 min):
-both levels read SIGNOFF PASS from the sign-off command (kitale_tile S24, 27 checks; kitale_ice S25,
-29 checks) and every one of the project's own scripts passes. The only item left in
+**Sign-off status: signed off.** The closure run Z4, one `make THREADS=8 signoff` at commit
+0348554, ended with status 0 in 141.7 minutes: both levels read SIGNOFF PASS from the sign-off
+command (kitale_tile S32, 27 checks; kitale_ice S33, 29 checks) and every one of the
+project's own scripts passes. Z4 ran in the main checkout with a new build folder whose tile
+(run R23) had been built by `make THREADS=8 tile-all` from the same tile inputs, so it began with
+its second phase; it is not a run from an empty build folder. The only item left in
 signoff/pending is the list of six mutant survivors (mutant_survivors), whose bars pass at both
 levels.
 
-All figures below come from Z2, recorded in runs/z2_make_signoff.rst: tile run R21, tile sign-off
-S24, top run R22, top sign-off S25, flat timing F11. R21 and R22 are byte-identical in their
-netlists, views and SPEF to runs R19 and R20 of the earlier closure run Z1 (commit 515c24e,
-runs/z1_make_signoff.rst), and S24 and S25 read the same figures as S20 and S21, so Z1's records
-of the flow's stages, the clock balance, the power shares and the second DRC draw (D1) describe the
-same layouts. Release 1.2 is the commit that carries this README, tagged 1.2. It adds to 072e67f
-records, documents, the hand-off's default run names, early and late timing models of the top for
-chip-level timing (run V1) and proofs for two mutant survivors, and it changes no input of a
-database build or of a sign-off check. Release 1.1 (commit 9eb2763) carried the same layouts and
-figures without those models, and release 1.0 (commit 7f880d6) the same layouts from Z1, which had
-begun with a tile built earlier in its clone.
+Z4 follows an RTL change at the top level (commit bc00cfb, record B2): the status handshake of
+the configuration crossing now runs through a compute reset, and a readout request that has
+waited 1,344 cycles is taken even when beat 3 of a snapshot of its group is the next beat, with
+snapshot_ready low in that cycle. kitale_tile is unchanged. The top was laid out again (R25, with
+a new ECO stage that takes the buffers of detoured tile links out, commit 0348554) and both levels
+were signed off again. The records are runs/b2_status_forced_take.rst and
+runs/z3_z4_make_signoff.rst.
 
-- Tile R21: 82 minutes from synthesis to views. Sign-off S24 reads SIGNOFF PASS kitale_tile, 27
-  checks passed, figures recorded; setup +20.9 ps at SS, hold +8.1 ps at FF, IR drop 0.156% VDD
-  and 0.136% VSS at 28.35 mW. The tile's scan shift, clock report (every corner and mode) and
-  routed slice check pass.
-- Top R22: sign-off S25 (`signoff run signoff/kitale_ice.toml -j 6 --record`, inside make signoff)
-  reads SIGNOFF PASS kitale_ice, 29 checks passed and its figures recorded in runs/signoff.csv:
-  setup +17.0 ps at SS, hold +5.1 ps at FF (+26.3 ps at SS), IR drop 1.31% VSS and 1.27% VDD at
-  283.1 mW, port-register skew 12.4 ps in func against 47.05 ps, DRC 0 on 407 sampled windows, LVS
-  (metal traced to pins) clean. The flow closed setup with 100 SLVT swaps after routing (-44.7 ps
-  to +16.7 ps on snapshot_valid's paths into the feeder) and hold with one buffer.
-- The project's own scripts all pass in Z2: both scan shift simulations, both clock reports
+All figures below come from Z4 (tile R23, sign-off S32; top R25, sign-off S33; flat timing F13),
+except where a run is named. R23 reads as R21 in every flow and sign-off figure, so the tile's
+earlier records (Z1: R19, S20) describe it too. Release 1.2 (tag 1.2, commit b879ab1) carries the
+layouts from before the RTL change (R21, R22); the release bars (`--release`) and the hand-off
+(`make handoff`) were not run on R23 and R25.
+
+- Tile R23: setup +20.9 ps at SS, hold +8.1 ps at FF in sign-off S32 (27 checks passed); IR drop
+  0.156% VDD and 0.136% VSS at 28.35 mW. The tile's scan shift, clock report (every corner and
+  mode) and routed slice check pass.
+- Top R25: sign-off S33 (`signoff run signoff/kitale_ice.toml -j 6 --record`, inside make
+  signoff) reads SIGNOFF PASS kitale_ice, 29 checks passed and its figures recorded in
+  runs/signoff.csv: setup +6.6 ps at SS, hold +7.1 ps at FF (+17.3 ps at SS), IR drop 1.31% (9.2 mV, the worse rail) at 283.3 mW, port-register skew 38.0 ps against 47.05 ps, DRC 0 on the sampled windows, LVS (metal traced to pins) clean, coverage 99.3% of lines and 99.0% of branches, mutants 28 of 30 and 19 of 20. The flow closed setup with 173 SLVT swaps after routing (-82.4 ps to
+  -29.7 ps on tile 4's links into tile 3) and the link ECO (9 buffers of a detour taken out, +6.8
+  ps), and hold with one buffer.
+- The project's own scripts all pass in Z4: both scan shift simulations, both clock reports
   (every corner and mode; the top's every group target of specification section 10.2), the routed
-  floorplan and slice checks, the tile input pin slew (worst 62.5 ps against 80 ps), the proof that
-  func mode reads no scan input (for the scan_in multicycle), flat timing F11 (both modes at SS and
+  floorplan and slice checks, the tile input pin slew (worst 61.2 ps against 80 ps), the proof that
+  func mode reads no scan input (for the scan_in multicycle), flat timing F13 (both modes at SS and
   FF), the SLVT share and the four-state check.
-- The release bars (`signoff run ... --release`, each in its own output folder, on Z2's build at
-  commit c53a477, which adds to 072e67f no input of a database build or of a sign-off check) pass
-  at both levels: S28 reads SIGNOFF PASS kitale_tile, 28 checks, and S29 SIGNOFF PASS kitale_ice,
-  30 checks, each comparing its figures with runs/signoff.csv (19 of 19 in the tile, 21 of 21 at
-  the top). The hand-off (`make THREADS=8 handoff`) was built at b0196d8 from R21/S24 and
-  R22/S25, and all 25 views read back, the top's early and late timing models among them. The
-  test command (`.ci/run`, empty HOME) passed on a fresh clone of b0196d8 in 588 s.
 - The timing models that OpenROAD writes leave out the 5% on-chip variation and hold one
-  clock-to-output table, the late arrival. Against their own sessions the top's models were
-  optimistic at chip level by up to 60.1 ps in checks and 116.0 ps on an early output at SS (run
-  V1), so the hand-off adds an early and a late model of kitale_ice at each corner, whose every
-  clocked figure reads back within 0.00 ps of the session (integration notes, section 9.4).
+  clock-to-output table, the late arrival (run V1, on R22), so the hand-off adds an early and a
+  late model of kitale_ice at each corner (integration notes, section 9.4). They were not rebuilt
+  for R25.
 
 RTL freeze is declared at commit 81bab48. One RTL change followed it, with its reason from run
 R7's timing report: each tile's fetch strobe passes one more register in the channel (commit
@@ -70,29 +64,29 @@ R7's timing report: each tile's fetch strobe passes one more register in the cha
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup, SS, extracted | 941 ps, WNS >= 0 | +20.9 ps (flow and sign-off) | R21, S24 |
-| Tile hold, SS and FF | >= 0 | +27.1 ps SS, +8.1 ps FF in sign-off | S24 |
-| Top setup, SS, extracted | WNS >= 0 | +16.7 ps in the flow after the ECO; +17.0 ps in sign-off | R22, S25 |
-| Top hold, SS and FF | >= 0 | +26.3 ps, +4.5 ps in the flow; +26.3 ps at SS, +5.1 ps at FF in sign-off | R22, S25 |
-| Flat timing, both levels | no negative slack | setup +20.9 ps SS, +90.3 ps FF; hold +17.8 ps SS, +3.1 ps FF (func); scan_shift hold +26.3 / +9.9 ps | F11 |
-| Clock slew, every tree pin, every corner | 60 ps | tile 49.2 ps at SS; top 49.4 ps at SS | R21, R22 |
-| Top clock balance (specification section 10.2) | group targets | every target met at SS, TT and FF in both modes; tile pins 19.2 / 9.8 / 16.2 ps against 25; SRAM lead at FF 73.0 ps least against 65 | R22 |
-| Port-register skew (sign-off) | 47.05 ps | 12.4 ps at SS in func (core_clock, 949 registers) | S25 |
-| Tile input pin slew | 80 ps at SS | 62.5 ps worst | R22 |
-| Scan hop | 230 um | 218.8 um | R22 |
-| Snapshot interval | at most 21 cycles | 21 | S25 bench |
-| Sustained rate | at least 49.2 M/s | 50.6 M/s at 941 ps | S25 bench |
-| Group switch cost | at most 21 cycles | 21 | S25 bench |
+| Tile setup, SS, extracted | 941 ps, WNS >= 0 | +20.9 ps (flow and sign-off) | R23, S32 |
+| Tile hold, SS and FF | >= 0 | +27.1 ps SS, +8.1 ps FF in sign-off | S32 |
+| Top setup, SS, extracted | WNS >= 0 | +6.8 ps in the flow after the ECOs; +6.6 ps in sign-off | R25, S33 |
+| Top hold, SS and FF | >= 0 | +17.3 ps, +4.8 ps in the flow; +17.3 ps at SS, +7.1 ps at FF in sign-off | R25, S33 |
+| Flat timing, both levels | no negative slack | setup +1.1 ps SS, +100.4 ps FF; hold +15.3 ps SS, +7.3 ps FF (func); scan_shift hold +18.9 / +7.3 ps | F13 |
+| Clock slew, every tree pin, every corner | 60 ps | tile 49.2 ps at SS; top 56.7 ps at SS | R23, R25 |
+| Top clock balance (specification section 10.2) | group targets | every target met at SS, TT and FF in both modes; tile pins 21.4 / 13.5 / 18.6 ps against 25; SRAM lead at FF 83.4 ps least against 65 | R25 |
+| Port-register skew (sign-off) | 47.05 ps | 38.0 ps | S33 |
+| Tile input pin slew | 80 ps at SS | 61.2 ps worst | R25 |
+| Scan hop | 230 um | 215.8 um | R25 |
+| Snapshot interval | at most 21 cycles | 21 | S33 bench |
+| Sustained rate | at least 49.2 M/s | 50.6 M/s at 941 ps | S33 bench |
+| Group switch cost | at most 21 cycles | 21 | S33 bench |
 | Diagonal recursion | at most 20 cycles | 20 (tile assertion holds it) | B1, every bench run |
-| Tile size | about 25,000 cells (estimate) | 56,459 synthesized, 64,717 in the routed netlist | R21 |
-| Tile outline, 58% start | about 60 x 120 um (estimate) | 82.5 x 164.2 um (13,545 um2 against the 13,546 goal) | R21, S24 |
-| Die outline | about 3:2, 195,724 um2 goal | 542.6 x 360.7 um (195,724 um2) | R22, S25 |
-| SLVT share | at most 32% of cells | tile 0.08% (53 of 64,717), top 0.75% (100 of 13,326) | R21, R22 |
-| Tile IR drop | 0.3% | 0.156% VDD, 0.136% VSS at 28.35 mW | S24 |
-| Top IR drop | 1.7% | 1.31% VSS, 1.27% VDD (9.2 mV) at 283.1 mW | S25 |
-| Readouts bit-exact with the model | every word | every word of every bench run | S24, S25, CI |
-| Coverage | 90% lines and branches | top 99.3% / 99.0%, tile 99.3% / 99.1% | S24, S25 |
-| Mutants | 85% of 30, 70% of 20 | top 28/30, 19/20; tile 27/30, 20/20 | S24, S25 |
+| Tile size | about 25,000 cells (estimate) | 56,459 synthesized, 64,717 in the routed netlist | R23 |
+| Tile outline, 58% start | about 60 x 120 um (estimate) | 82.5 x 164.2 um (13,545 um2 against the 13,546 goal) | R23, S32 |
+| Die outline | about 3:2, 195,724 um2 goal | 542.6 x 360.7 um (195,724 um2) | R25, S33 |
+| SLVT share | at most 32% of cells | tile 0.08% (53 of 64,717), top 1.19% (164 of 13,774) | R23, R25 |
+| Tile IR drop | 0.3% | 0.156% VDD, 0.136% VSS at 28.35 mW | S32 |
+| Top IR drop | 1.7% | 1.31% (9.2 mV) at 283.3 mW | S33 |
+| Readouts bit-exact with the model | every word | every word of every bench run | S32, S33, CI |
+| Coverage | 90% lines and branches | top 99.3% / 99.0%, tile 99.3% / 99.1% | S32, S33 |
+| Mutants | 85% of 30, 70% of 20 | top 28/30, 19/20; tile 27/30, 20/20 | S32, S33 |
 
 The top's IR drop and power, and its timing on SRAM paths, rest on the SRAM's typical-only model
 and are estimates.
@@ -101,29 +95,31 @@ and are estimates.
 
 | Item | State |
 |---|---|
-| Specification, interface, integration notes, design review, release notes | written (doc/); figures from Z1's runs R19/S20 and R20/S21, whose layouts and figures Z2 reproduced |
+| Specification, interface, integration notes, design review, release notes | written (doc/); their layout figures come from Z1's runs R19/S20 and R20/S21 (the top before the change of bc00cfb) and name those runs; the interface describes the RTL of bc00cfb |
 | Reference model and its accuracy test | passes (model/test_model.py) |
-| RTL and testbench, both levels | frozen at 81bab48, one change since (7f04b1f); every bench run passes at both levels |
-| `make signoff` from a clean checkout | Z2 at 072e67f from an empty build folder: status 0 in 212.9 minutes (3 h 33 min), SIGNOFF PASS at both levels, every own script passes |
-| Tile R21: GDS, views, sign-off S24 | SIGNOFF PASS (S24, 27 checks) |
-| Top R22: GDS, sign-off S25 | SIGNOFF PASS (S25, 29 checks) |
-| Release bars | S28 (tile): SIGNOFF PASS, 28 checks; S29 (top): SIGNOFF PASS, 30 checks; both at c53a477 on Z2's build (release 1.1: S26, S27 at 718edfa) |
-| Own scripts (scan shift, clock reports, floorplan and slice checks, pin slew, func-mode scan_in proof, flat timing F11, SLVT share, four-state check) | all pass in Z2 |
-| More DRC draws on the top (D1, D2) | `--only drc --seed 2` on R20's GDS (R22's differs only in time stamps) and `--seed 3` on R22's: 0 violations on each further 407 of the 2,035 windows |
+| RTL and testbench, both levels | frozen at 81bab48; changed since at the top by 7f04b1f (fetch register) and bc00cfb (status crossing, forced readout take, two bench runs); every bench run passes at both levels |
+| `make signoff` | Z4 at 0348554: status 0 in 141.7 minutes, SIGNOFF PASS at both levels, every own script passes; its tile came from `make tile-all` in the same build folder (Z2 at 072e67f, before the change, ran from an empty build folder) |
+| Tile R23: GDS, views, sign-off S32 | SIGNOFF PASS (S32, 27 checks) |
+| Top R25: GDS, sign-off S33 | SIGNOFF PASS (S33, 29 checks) |
+| Release bars | not run on R23 and R25; release 1.2: S28 (tile) SIGNOFF PASS, 28 checks, and S29 (top) SIGNOFF PASS, 30 checks, at c53a477 on Z2's build |
+| Own scripts (scan shift, clock reports, floorplan and slice checks, pin slew, func-mode scan_in proof, flat timing F13, SLVT share, four-state check) | all pass in Z4 |
+| More DRC draws on the top (D1, D2) | on R20 and R22 (before the change): 0 violations on each further 407 of the 2,035 windows; not repeated on R25 |
 | Store-port proofs (`make mutant-proofs`) | on the whole tile at every tile index: no flush meets an open writeback, no prefetch is cut, every bank read finds its prefetch complete; specification section 6.3 corrected after them (design review C19) |
-| Chip-level timing models (V1) | early and late models of kitale_ice at SS, TT and FF with the block's on-chip variation; every clocked figure reads back within 0.00 ps |
-| Hand-off (`make handoff`) | built at commit b0196d8 in Z2's clone from R21/S24 and R22/S25; the top's sign-off inputs are the handed-off tile files; all 25 views read back |
+| Chip-level timing models (V1) | early and late models of kitale_ice at SS, TT and FF with the block's on-chip variation, on R22; every clocked figure read back within 0.00 ps; not rebuilt on R25 |
+| Hand-off (`make handoff`) | last built at commit b0196d8 from R21/S24 and R22/S25 (release 1.2); not built from R23/R25 |
 | RTL freeze | declared at 81bab48 |
+| Status crossing and forced take (B2) | two bench runs that fail on the RTL before bc00cfb and pass on it |
 
 Open items (signoff/pending, with its figure):
 
 - mutant_survivors: six survivors over both levels, each with its proof or reason in
   runs/u2_mutants.rst. Three are proved to change no output, and one more is proved to cut no
   prefetch but may let the store port serve a waiting flush or readout up to 2 cycles sooner,
-  which is not proved harmless. The mutants' bars pass at both levels (S24, S25).
+  which is not proved harmless. The mutants' bars pass at both levels (S32, S33).
 
 The top's SRAM paths, SRAM clock leads, power and IR drop rest on the SRAM's typical-only model
-and are estimates. The top's least hold slack is +5.1 ps at FF, on the snapshot input ports.
+and are estimates. The least setup slack in flat timing is +1.1 ps at SS, on the link from
+tile 3's forward header output into tile 4 (F13).
 
 ## Building and testing
 
