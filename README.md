@@ -129,7 +129,7 @@ constraint checks of both levels, and the floorplan checks.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks above (about 11 minutes on 15 cores) |
+| `make ci` | the checks above (19.2 minutes for `.ci/run` on a fresh clone of f2de518, 15 cores, with an empty HOME) |
 | `make THREADS=8 signoff` | both levels to GDS, the sign-off command at each level (recording runs/signoff.csv), the project's own scripts, in three phases; fails if any step fails (Z2: 212.9 minutes (3 h 33 min) from an empty build folder) |
 | `make tile-all` | tile synthesis to GDS and views, under build/kitale_tile |
 | `make top-finish` | top synthesis to GDS, under build/kitale_ice |
