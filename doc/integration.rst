@@ -169,8 +169,12 @@ ring_reset_n low                    at least 4 ring_clock cycles (40 ns), ring_c
 Order of the two resets             free; each may be asserted alone or with the other
 Block ready after core_reset_n      264 core_clock cycles after the release, or 5
                                     core_clock cycles after the third ring_clock edge that
-                                    follows the rise of ring_reset_n if later (interface,
-                                    section 5)
+                                    follows the rise of ring_reset_n if later, where the
+                                    ring reset held back or withdrew the reload's request
+                                    before the compute side took it: always where
+                                    ring_reset_n fell more than 1 ring_clock cycle before
+                                    core_reset_n rose, never where it fell 4 or more
+                                    ring_clock cycles after (interface, section 5)
 First ring byte after ring_reset_n  at the third rising edge of ring_clock
 Scan shift mode                     test_mode high takes both resets straight from the ports
 ==================================  ========================================================

@@ -64,8 +64,9 @@ the block is ready after a compute reset (section 5), and in the cases below.
 - For up to 16 cycles at a time after the buffers swap, while the buffer that takes the beat is
   still read for row 0 (up to 14 cycles after beat 1). This can follow any beat, and it can recur
   in each frame that reads the new batch while a snapshot begun before the swap is incomplete.
-- In the cycle in which a readout request that has waited 1,344 cycles is taken while beat 3 of
-  a snapshot of the requested group is the next beat (section 3).
+- In a cycle in which readout_request_ready is high for a request that has waited 1,344 cycles
+  while beat 3 of a snapshot of the requested group is the next beat, also if the request is
+  withdrawn in that cycle (section 3).
 
 Snapshots of one group are applied in the order in which they are accepted, and snapshots of
 all groups are issued to the array in that order.
@@ -80,11 +81,12 @@ only when the block is ready, no readout is open, and the last snapshot accepted
 input is not of the requested group, or else once the request has waited 1,344 cycles (64 frames),
 in its 1,345th valid cycle. Until the request has waited 1,344 cycles, ready is also low in a cycle
 in which beat 3 of a snapshot of the requested group could be transferred. A request that has
-waited that long is taken regardless, and in the cycle in which it is taken snapshot_ready is low,
-so a beat 3 of its group that is due follows the take. readout_request_ready is high in the cycle
-after every cycle in which the request was valid and could be taken. The readout then returns the
-factor of that group after exactly the snapshots of it that were accepted before the request was
-taken. A group that has received no snapshot since the last compute reset reads as zero.
+waited that long is taken regardless. Where beat 3 of a snapshot of its group is then the next
+beat, snapshot_ready is low in the cycle in which readout_request_ready is high for it, so that
+beat follows the take. readout_request_ready is high in the cycle after every cycle in which the
+request was valid and could be taken. The readout then returns the factor of that group after
+exactly the snapshots of it that were accepted before the request was taken. A group that has
+received no snapshot since the last compute reset reads as zero.
 
 The readout returns 32 words. Word 4t + w (t = 0 to 7, w = 0 to 3) is word w of the group's record
 in tile t's factor store, laid out as in the specification (section 6.1). Word 31 has
@@ -209,7 +211,11 @@ core_reset_n high            snapshot_ready rises after the 264th rising edge of
 ring_reset_n high after      snapshot_ready rises after the 5th rising edge of core_clock
 the compute reset's clear    that follows the third rising edge of ring_clock after the rise
                              (the 6th where the crossing's synchronizer resolves late), and a
-                             request held valid can be taken at the next edge
+                             request held valid can be taken at the next edge, where
+                             ring_reset_n fell more than 1 ring_clock cycle before
+                             core_reset_n rose; a ring reset that begins 4 or more ring_clock
+                             cycles after core_reset_n rose does not delay readiness, and one
+                             that begins in between may or may not
 ring_reset_n low             ring_valid_out low after the next ring_clock edge; the snapshot
                              and readout ports are not affected
 ring_reset_n high            the first ring byte may arrive at the third rising edge of
@@ -219,9 +225,13 @@ ring_reset_n high            the first ring byte may arrive at the third rising 
 The 264 cycles after a compute reset are made up of the synchronizer (2), the tiles' reset
 register in the top and in each tile (2), the clear of the factor stores (256), the ready flag in
 each tile, its combination in the top and the block's ready register (3), and the port's ready
-register (1). The reload of the configuration after a compute reset takes a few ring_clock cycles
-and ends within the clear. If ring_reset_n is low, the reload, and so the block's readiness,
-waits for the ring to leave reset.
+register (1). The reload of the configuration after a compute reset is requested less than 4
+ring_clock cycles after core_reset_n rises and lands within 4 core_clock cycles of the later of
+the request and that rise, so it ends within the clear. If ring_reset_n falls early enough to
+hold the request back, or to withdraw it before the compute side has taken it (always where it
+fell more than 1 ring_clock cycle before core_reset_n rose, never where it fell 4 or more
+ring_clock cycles after), the reload, and so the block's readiness, waits for the ring to leave
+reset.
 
 6 Tile ports
 ============
