@@ -257,8 +257,8 @@ $(TOP_VIEWS) &: $(TOP_BUILD)/6_final.odb flow/kitale_ice/handoff_views.tcl $(TIL
 
 # Runs of record, as the runs table names them, and the sign-off reports
 # of their databases
-TILE_RUN            ?= R21
-TOP_RUN             ?= R22
+TILE_RUN            ?= R23
+TOP_RUN             ?= R25
 TILE_SIGNOFF_REPORT ?= build/signoff/kitale_tile/report.json
 TOP_SIGNOFF_REPORT  ?= build/signoff/kitale_ice/report.json
 
