@@ -335,16 +335,16 @@ The models that OpenROAD writes leave out the 5% on-chip variation of the constr
 clock-to-output arc holds one table, the late arrival, which a timer also uses for early
 analysis. Against the block's own session at the same corner, with the variation and without
 clock uncertainty, the written models of kitale_ice are optimistic by up to the amounts listed in
-the table below (run V1, on R22). Without the variation, the session's checks agree with the
+the table below (run V2, on R25). Without the variation, the session's checks agree with the
 written models exactly and its late arrivals within 5 ps, so the variation and the single table
 are the cause.
 
 ======  ==============  ===============  ==================  =================
 Corner  Input hold      Input setup      Output, early       Output, late
 ======  ==============  ===============  ==================  =================
-SS      59.2 ps         60.1 ps          116.0 ps            52.7 ps
-TT      46.1 ps         46.2 ps          83.6 ps             38.7 ps
-FF      38.6 ps         38.7 ps          66.3 ps             30.8 ps
+SS      58.2 ps         59.6 ps          108.9 ps            52.0 ps
+TT      45.2 ps         45.0 ps          80.1 ps             38.5 ps
+FF      37.8 ps         37.1 ps          63.4 ps             30.8 ps
 ======  ==============  ===============  ==================  =================
 
 The hand-off therefore adds an early and a late model of kitale_ice at each corner. Every clocked
