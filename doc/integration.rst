@@ -109,44 +109,43 @@ period), with the same drivers and a load of 4 fF on every output.
 
 core_clock runs at 941 ps in the functional mode and ring_clock at 10 ns, asynchronous to it. In
 the scan shift mode both run at 10 ns. The clock arrival at the block's registers, counted from
-the clock port, is listed in the table below. The figures are those of run R20, the top of the
-closure run Z1, from its clock report; the closure run Z2 rebuilt the same layout (R22) and its
-clock report reads the same.
+the clock port, is listed in the table below. The figures are those of run R25, the top of the
+closure run Z4, from its clock report.
 
 ==========  ====================================  ======  ===============  ==================
 Corner      core_clock registers, min/mean/max    Skew    Port registers   ring_clock mean
 ==========  ====================================  ======  ===============  ==================
-SS          782.0 / 800.5 / 917.5 ps              135.4   -7.8 / +12.4     148.7 ps
-TT          591.8 / 600.1 / 646.2 ps              54.4    -7.2 / +10.9     112.8 ps
-FF          476.3 / 483.9 / 502.5 ps              26.1    -7.4 / +10.5     92.4 ps
+SS          786.8 / 800.4 / 914.2 ps              127.4   -7.6 / +38.0     149.8 ps
+TT          593.2 / 600.2 / 644.0 ps              50.8    -5.5 / +25.5     113.9 ps
+FF          477.2 / 484.0 / 508.5 ps              31.3    -5.3 / +17.0     93.5 ps
 ==========  ====================================  ======  ===============  ==================
 
 The port-register column gives the earliest and latest of the 949 registers that launch or
 capture a core_clock port, against their mean. Sign-off holds them to 5% of the period
-(47.05 ps). The ring_clock port registers lie within 5.9 ps of their mean at every corner. The
-latest core_clock registers are the three scan lock-up latches on core_clock, 112.7 to 117.0 ps
-after the mean at SS (42.6 to 46.1 ps at TT, 14.8 to 18.0 ps at FF); they pass scan data only.
+(47.05 ps). The ring_clock port registers lie within 6.2 ps of their mean at every corner. The
+latest core_clock registers are the three scan lock-up latches on core_clock, 110.2 to 113.8 ps
+after the mean at SS (39.7 to 43.8 ps at TT, 11.6 to 16.1 ps at FF); they pass scan data only.
 
 The combiner's clock must therefore be balanced to a core_clock that reaches the block's port
-registers about 801 ps after the port at SS (601 ps at TT, 485 ps at FF, run R20), so that the
-budgets of section 3 hold against it. On R20 the tiles' registers stand -14.0 to +5.2 ps from
-the top's mean at SS, -3.7 to +6.1 ps at TT and -0.6 to +15.6 ps at FF (within the 30 ps of the
-specification, section 10.2), and the tile clock pins spread 19.2, 9.8 and 16.2 ps (25 ps). The
-SRAM leads lie between 121.0 and 132.7 ps at SS and between 73.0 and 87.4 ps at FF. The SRAM
+registers about 802 ps after the port at SS (601 ps at TT, 485 ps at FF, run R25), so that the
+budgets of section 3 hold against it. On R25 the tiles' registers stand -10.2 to +11.3 ps from
+the top's mean at SS, +1.5 to +15.0 ps at TT and -1.0 to +17.6 ps at FF (within the 30 ps of the
+specification, section 10.2), and the tile clock pins spread 21.4, 13.5 and 18.6 ps (25 ps). The
+SRAM leads lie between 126.9 and 142.5 ps at SS and between 83.4 and 87.6 ps at FF. The SRAM
 leads are set against the 50 ps of hold of the SRAM's model, which is characterized at the
 typical corner only, so the margin that they give is an estimate.
 
-Every pin of the top's clock tree meets the 60 ps slew limit on R20 (worst 49.4 ps at SS, 43.9 ps
-at TT, 43.3 ps at FF), and the top's clock report passes every target of the specification at
+Every pin of the top's clock tree meets the 60 ps slew limit on R25 (worst 56.7 ps at SS, 50.9 ps
+at TT, 50.5 ps at FF), and the top's clock report passes every target of the specification at
 every corner in both modes.
 
 The top's repair holds the slew at every tile input pin to at most 80 ps at the slow corner. The
 tile is timed with an 80 ps edge at every input but its clock, and its views carry 80 ps as each
 such pin's max_transition, because the views give the input constraints as scalars: a slower edge
 at a tile pin would be unseen by the top's timing and by the SoC's timing of the hand-off views.
-On R20 the worst tile input pin sees 62.5 ps at SS in both modes (u_tile_1/forward_in_data[32],
-driven by tile 0), 10 of the 3,103 measured pins are over 60 ps and none over 80 ps; 153 pins
-are tied. Before this budget, a check session on R10 at SS counted 394 of the tiles' 3,373 data
+On R25 the worst tile input pin sees 61.2 ps at SS in both modes (u_tile_7/backward_in_start,
+driven by a buffer of the top), 1 of the 3,103 measured pins is over 60 ps and none over 80 ps;
+153 pins are tied. Before this budget, a check session on R10 at SS counted 394 of the tiles' 3,373 data
 input pins above 100 ps, and flat timing F5 missed two tile-to-tile paths by up to 28.6 ps.
 
 In the scan shift mode the block tolerates up to half the shift period (5 ns) of skew between
