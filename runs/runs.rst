@@ -93,6 +93,9 @@ S32  0348554      kitale_tile  sign-off PASS       +20.9        n/a        +8.1 
 R25  0348554      kitale_ice   routed, ECOs, GDS   +6.8         0          +4.8 (FF)   0         0    1,826       z3_z4_make_signoff.rst
 S33  0348554      kitale_ice   sign-off PASS       +6.6         n/a        +7.1 (FF)   n/a       0    1,826       z3_z4_make_signoff.rst
 F13  0348554      both         flat timing, modes  +1.1         0          +7.3 (FF)   n/a       n/a  n/a         z3_z4_make_signoff.rst
+S34  6bb0cf8      kitale_tile  release bars PASS   +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       z5_release_1_3.rst
+S35  6bb0cf8      kitale_ice   release bars PASS   +6.6         n/a        +7.1 (FF)   n/a       0    1,826       z5_release_1_3.rst
+V2   dcee110      kitale_ice   timing models       n/a          n/a        n/a         n/a       n/a  n/a         z5_release_1_3.rst
 ===  ===========  ===========  ==================  ===========  =========  ==========  ========  ===  ==========  ====================
 
 RTL freeze

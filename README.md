@@ -32,9 +32,12 @@ runs/z3_z4_make_signoff.rst.
 
 All figures below come from Z4 (tile R23, sign-off S32; top R25, sign-off S33; flat timing F13),
 except where a run is named. R23 reads as R21 in every flow and sign-off figure, so the tile's
-earlier records (Z1: R19, S20) describe it too. Release 1.2 (tag 1.2, commit b879ab1) carries the
-layouts from before the RTL change (R21, R22); the release bars (`--release`) and the hand-off
-(`make handoff`) were not run on R23 and R25.
+earlier records (Z1: R19, S20) describe it too. Release 1.3 (tag 1.3) hands over R23 and R25: the
+release bars (`--release`) pass on both (S34, tile, 28 checks; S35, top, 30 checks; both compared
+with the record), `make handoff` built the hand-off at commit bac9973 with every view read back
+(25 of 25), and the top's early and late models were rebuilt on R25 (run V2). The record is
+runs/z5_release_1_3.rst. Release 1.2 (tag 1.2, commit b879ab1) carries the layouts from before the
+RTL change (R21, R22).
 
 - Tile R23: setup +20.9 ps at SS, hold +8.1 ps at FF in sign-off S32 (27 checks passed); IR drop
   0.156% VDD and 0.136% VSS at 28.35 mW. The tile's scan shift, clock report (every corner and
@@ -50,9 +53,10 @@ layouts from before the RTL change (R21, R22); the release bars (`--release`) an
   func mode reads no scan input (for the scan_in multicycle), flat timing F13 (both modes at SS and
   FF), the SLVT share and the four-state check.
 - The timing models that OpenROAD writes leave out the 5% on-chip variation and hold one
-  clock-to-output table, the late arrival (run V1, on R22), so the hand-off adds an early and a
-  late model of kitale_ice at each corner (integration notes, section 9.4). They were not rebuilt
-  for R25.
+  clock-to-output table, the late arrival, so the hand-off adds an early and a late model of
+  kitale_ice at each corner (integration notes, section 9.4). On R25 (run V2) the written models
+  are optimistic by up to 59.6 ps in checks and 108.9 ps on an early output at SS, and the early
+  and late models read back within 0.01 ps.
 
 RTL freeze is declared at commit 81bab48. One RTL change followed it, with its reason from run
 R7's timing report: each tile's fetch strobe passes one more register in the channel (commit
@@ -95,18 +99,18 @@ and are estimates.
 
 | Item | State |
 |---|---|
-| Specification, interface, integration notes, design review, release notes | written (doc/); their layout figures come from Z1's runs R19/S20 and R20/S21 (the top before the change of bc00cfb) and name those runs; the interface describes the RTL of bc00cfb |
+| Specification, interface, integration notes, design review, release notes | written (doc/); the release notes and integration notes sections 4 (clocks) and 9.4 (timing models) give the figures of Z4 (R23, R25) and V2; the other layout figures come from Z1's runs R19/S20 and R20/S21 (the top before the change of bc00cfb) and name those runs; the interface describes the RTL of bc00cfb |
 | Reference model and its accuracy test | passes (model/test_model.py) |
 | RTL and testbench, both levels | frozen at 81bab48; changed since at the top by 7f04b1f (fetch register) and bc00cfb (status crossing, forced readout take, two bench runs); every bench run passes at both levels |
 | `make signoff` | Z4 at 0348554: status 0 in 141.7 minutes, SIGNOFF PASS at both levels, every own script passes; its tile came from `make tile-all` in the same build folder (Z2 at 072e67f, before the change, ran from an empty build folder) |
 | Tile R23: GDS, views, sign-off S32 | SIGNOFF PASS (S32, 27 checks) |
 | Top R25: GDS, sign-off S33 | SIGNOFF PASS (S33, 29 checks) |
-| Release bars | not run on R23 and R25; release 1.2: S28 (tile) SIGNOFF PASS, 28 checks, and S29 (top) SIGNOFF PASS, 30 checks, at c53a477 on Z2's build |
+| Release bars | S34 (tile, R23) SIGNOFF PASS, 28 checks, and S35 (top, R25) SIGNOFF PASS, 30 checks, at 6bb0cf8 on Z4's build, record compared (19 of 19 and 21 of 21 figures) |
 | Own scripts (scan shift, clock reports, floorplan and slice checks, pin slew, func-mode scan_in proof, flat timing F13, SLVT share, four-state check) | all pass in Z4 |
 | More DRC draws on the top (D1, D2) | on R20 and R22 (before the change): 0 violations on each further 407 of the 2,035 windows; not repeated on R25 |
 | Store-port proofs (`make mutant-proofs`) | on the whole tile at every tile index: no flush meets an open writeback, no prefetch is cut, every bank read finds its prefetch complete; specification section 6.3 corrected after them (design review C19) |
-| Chip-level timing models (V1) | early and late models of kitale_ice at SS, TT and FF with the block's on-chip variation, on R22; every clocked figure read back within 0.00 ps; not rebuilt on R25 |
-| Hand-off (`make handoff`) | last built at commit b0196d8 from R21/S24 and R22/S25 (release 1.2); not built from R23/R25 |
+| Chip-level timing models (V2) | early and late models of kitale_ice at SS, TT and FF with the block's on-chip variation, on R25; every clocked figure read back within 0.01 ps |
+| Hand-off (`make handoff`) | built at commit bac9973 from R23/S32 and R25/S33 (release 1.3): 25 of 25 views read back, every sign-off input among them the same file |
 | RTL freeze | declared at 81bab48 |
 | Status crossing and forced take (B2) | two bench runs that fail on the RTL before bc00cfb and pass on it |
 
