@@ -96,6 +96,11 @@ F13  0348554      both         flat timing, modes  +1.1         0          +7.3 
 S34  6bb0cf8      kitale_tile  release bars PASS   +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       z5_release_1_3.rst
 S35  6bb0cf8      kitale_ice   release bars PASS   +6.6         n/a        +7.1 (FF)   n/a       0    1,826       z5_release_1_3.rst
 V2   dcee110      kitale_ice   timing models       n/a          n/a        n/a         n/a       n/a  n/a         z5_release_1_3.rst
+Z5   6bb0cf8      both         make signoff, stop  n/a          n/a        n/a         n/a       n/a  n/a         z5_release_1_3.rst
+R26  6bb0cf8      kitale_tile  routed, GDS         +20.9        0          +6.2 (FF)   0         0    8,228       z5_release_1_3.rst
+S36  6bb0cf8      kitale_tile  sign-off PASS       +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       z5_release_1_3.rst
+R27  6bb0cf8      kitale_ice   routed, ECOs, GDS   +6.8         0          +4.8 (FF)   0         0    1,826       z5_release_1_3.rst
+F14  6bb0cf8      both         flat timing, modes  +1.1         0          +7.3 (FF)   n/a       n/a  n/a         z5_release_1_3.rst
 ===  ===========  ===========  ==================  ===========  =========  ==========  ========  ===  ==========  ====================
 
 RTL freeze

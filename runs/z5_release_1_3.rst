@@ -74,3 +74,41 @@ with 6,788 scan flip-flops; the top's abstract 542.592 x 360.720 um with 334 pin
 clock-to-output up to 1,329.5 ps (SS), 967.6 ps (TT) and 759.8 ps (FF), the six early and late
 models, and its netlist of 13,792 cells with 1,450 scan flip-flops. Every SPEF matches its
 netlist with 0 unmatched names.
+
+Z5: make signoff from an empty build folder, stopped in the top's sign-off
+==========================================================================
+
+Z5 was one ``make THREADS=8 signoff`` in a clean clone of commit 6bb0cf8 under /var/cache, with
+an empty build folder, started at 21:29:42 UTC beside S34, S35 and the hand-off runs. The clone
+does not lie beside the locked limits, so the sign-off command's lock check was not applicable
+in it (S34 and S35, in the main checkout, passed it). Z5 was stopped at 03:17 UTC, after 347
+minutes, during the top's sign-off (S37), to land this session's work; its steps are listed in
+the table below.
+
+=========================  ====================================================================
+Step                       Result
+=========================  ====================================================================
+tile-all (R26)             synthesis to GDS and views, done at about 23:07 (97 minutes)
+tile-signoff (S36)         SIGNOFF PASS kitale_tile, 26 checks passed (lock not applicable)
+tile-scan-shift            SCAN PASS: 2 chains of 3394 flops, 6854 bits shifted out as expected
+tile-clock-report          passed
+tile-check-routed          15 of 15 on the tree database and on the routed database
+top-finish (R27)           synthesis to GDS, done at 01:31
+top-signoff (S37)          stopped after 106 minutes; every check that had reported passed
+                           (size to routing, among them ir and power), DRC had not ended
+top-clock-report           PASS at SS, TT and FF in both modes
+top-check-routed           18 of 18
+top-tile-pin-slew          SLEW PASS in both modes: worst 61.2 ps at u_tile_7/backward_in_start
+top-scan-shift             SCAN PASS: 16 chains, 56,294 bits, ring_clock 1 ns after and 1 ns
+                           before core_clock
+func-scan-in               FUNC SCAN_IN PASS
+flat-timing (F14)          FLAT PASS: setup +1.1 ps and hold +15.3 ps at SS, hold +7.3 ps at FF
+                           (func), as F13
+vt-share                   VT PASS: tile 0.08% (53 SLVT of 64,717), top 1.19% (164 of 13,774)
+xcheck                     XCHECK PASS
+=========================  ====================================================================
+
+R26 and R27 were compared with R23 and R25 file by file (cmp): the final netlists and DEF of both
+levels and the tile's abstract and slow and fast models are identical, and the SPEF files differ
+only in their date line. The GDS files have the same sizes and differ in 612 (tile) and 1,088
+(top) bytes, which were not traced further.

@@ -37,7 +37,7 @@ release bars (`--release`) pass on both (S34, tile, 28 checks; S35, top, 30 chec
 with the record), `make handoff` built the hand-off at commit bac9973 with every view read back
 (25 of 25), and the top's early and late models were rebuilt on R25 (run V2). The record is
 runs/z5_release_1_3.rst. Release 1.2 (tag 1.2, commit b879ab1) carries the layouts from before the
-RTL change (R21, R22).
+RTL change (R21, R22). Z5, one `make THREADS=8 signoff` in a clean clone of 6bb0cf8 with an empty build folder, rebuilt R23 and R25 with identical netlists, DEF, SPEF and tile views (R26, R27), passed the tile's sign-off (S36) and every own script, and was stopped during the top's sign-off after 347 minutes.
 
 - Tile R23: setup +20.9 ps at SS, hold +8.1 ps at FF in sign-off S32 (27 checks passed); IR drop
   0.156% VDD and 0.136% VSS at 28.35 mW. The tile's scan shift, clock report (every corner and
@@ -102,7 +102,7 @@ and are estimates.
 | Specification, interface, integration notes, design review, release notes | written (doc/); the release notes and integration notes sections 4 (clocks) and 9.4 (timing models) give the figures of Z4 (R23, R25) and V2; the other layout figures come from Z1's runs R19/S20 and R20/S21 (the top before the change of bc00cfb) and name those runs; the interface describes the RTL of bc00cfb |
 | Reference model and its accuracy test | passes (model/test_model.py) |
 | RTL and testbench, both levels | frozen at 81bab48; changed since at the top by 7f04b1f (fetch register) and bc00cfb (status crossing, forced readout take, two bench runs); every bench run passes at both levels |
-| `make signoff` | Z4 at 0348554: status 0 in 141.7 minutes, SIGNOFF PASS at both levels, every own script passes; its tile came from `make tile-all` in the same build folder (Z2 at 072e67f, before the change, ran from an empty build folder) |
+| `make signoff` | Z4 at 0348554: status 0 in 141.7 minutes, SIGNOFF PASS at both levels, every own script passes; its tile came from `make tile-all` in the same build folder (Z2 at 072e67f, before the change, ran from an empty build folder); Z5 at 6bb0cf8 from an empty build folder rebuilt the same layouts and passed every step but the top's sign-off, which was stopped before its DRC ended |
 | Tile R23: GDS, views, sign-off S32 | SIGNOFF PASS (S32, 27 checks) |
 | Top R25: GDS, sign-off S33 | SIGNOFF PASS (S33, 29 checks) |
 | Release bars | S34 (tile, R23) SIGNOFF PASS, 28 checks, and S35 (top, R25) SIGNOFF PASS, 30 checks, at 6bb0cf8 on Z4's build, record compared (19 of 19 and 21 of 21 figures) |
