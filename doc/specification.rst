@@ -474,7 +474,9 @@ registers. The gate enable of section 9.2 reaches the tiles through registers of
 A compute reset alone empties the array, drops any readout in flight (which then ends without
 readout_last), clears the stores (256 cycles), and reloads the applied configuration from the ring
 registers through the crossing. snapshot_ready and readout_request_ready stay low until both are
-done. If ring_reset_n is low, the reload waits for the ring to leave reset.
+done. Where ring_reset_n fell more than 1 ring_clock cycle before core_reset_n rose, the reload
+waits for the ring to leave reset; a ring reset that begins 4 or more ring_clock cycles after
+core_reset_n rose does not delay it, and one that begins in between may or may not.
 
 A ring reset alone clears the ring registers to their reset values and drops a packet in flight.
 The compute side keeps its applied configuration until the next transfer.
