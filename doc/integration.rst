@@ -186,16 +186,16 @@ reset against traffic (section 7).
 6 Scan
 ======
 
-Scan is full, with 16 chains of 3,484 or 3,485 scan flip-flops (55,753 in all, run R20). Chain c
-enters at scan_in[c], runs through chain c mod 2 of tile c / 2 (3,394 flip-flops, run R19), then
+Scan is full, with 16 chains of 3,484 or 3,485 scan flip-flops (55,754 in all, run R25). Chain c
+enters at scan_in[c], runs through chain c mod 2 of tile c / 2 (3,394 flip-flops, run R23), then
 through 90 or 91 of the top's registers, and ends at scan_out[c] on a core_clock register. Chains
-0, 1 and 14 also hold the 99 ring_clock registers, 33 each, each group behind a lock-up latch at
-the change of clock and returning through a second one. ASAP7's scan flip-flop has only an
-inverted output, so every flip-flop inverts the shifted data. The chain order is written by the
+1, 14 and 15 also hold the 100 ring_clock registers (34, 33 and 33), each group behind a lock-up
+latch at the change of clock and returning through a second one. ASAP7's scan flip-flop has only
+an inverted output, so every flip-flop inverts the shifted data. The chain order is written by the
 scan stitching stage of the flow, and the scan shift simulations of both levels (make
 tile-scan-shift and make top-scan-shift) shift through every chain of the final netlists, the
-top's with the two clocks 1 ns apart in each direction. Both pass in the closure runs Z1 (runs R19
-and R20) and Z2 (runs R21 and R22).
+top's with the two clocks 1 ns apart in each direction. Both pass in the closure run Z4 (runs R23
+and R25).
 
 For scan shift, scan_enable and test_mode are held high and both clocks run at 10 ns.
 
@@ -209,23 +209,23 @@ Sign-off feeds each landing as five points 2.5 um apart, 385 points a rail, with
 
 Static IR drop is at most 2% of 0.7 V per rail, shared as 0.3% inside the tiles and 1.7% at the
 top, because the drops of the two levels add. The drops as built are listed in the table below,
-from the sign-off runs of the closure run Z1 (Z2's S24 and S25 read the same). The top's figures count each tile at the power of
-its own sign-off run and each SRAM at what its Liberty states; that model is typical-only, so the
-top's figures are estimates.
+from the sign-off runs of the closure run Z4 (S32 on R23 and S33 on R25). The top's figures count
+each tile at the power of its own sign-off run and each SRAM at what its Liberty states; that model
+is typical-only, so the top's figures are estimates.
 
 ===========  ======  ===================  ===================  ==================  ===========
 Level        Share   VDD                  VSS                  Power               Run
 ===========  ======  ===================  ===================  ==================  ===========
-kitale_tile  0.3%    0.156% (1.09 mV)     0.136% (0.96 mV)     28.35 mW a tile     S20 on R19
-kitale_ice   1.7%    1.267% (8.87 mV)     1.312% (9.18 mV)     283.1 mW, estimate  S21 on R20
+kitale_tile  0.3%    0.156% (1.09 mV)     0.136% (0.96 mV)     28.35 mW a tile     S32 on R23
+kitale_ice   1.7%    1.267% (8.87 mV)     1.313% (9.19 mV)     283.3 mW, estimate  S33 on R25
 ===========  ======  ===================  ===================  ==================  ===========
 
-The block draws about 283.1 mW on the sustained workload (S21, TT, estimate), about 404 mA a
+The block draws about 283.3 mW on the sustained workload (S33, TT, estimate), about 405 mA a
 rail: 226.8 mW in the eight tiles (80.1%), about 49.9 mW in the ten SRAMs (17.6%, estimate) and
-6.4 mW in the top's own cells (2.2%). The activity of both levels comes from the bench's workload
-run, with every pin annotated (the tile's 209,915 and the top's 47,835), and from a run without
+6.5 mW in the top's own cells (2.3%). The activity of both levels comes from the bench's workload
+run, with every pin annotated (the tile's 209,915 and the top's 48,793), and from a run without
 cell delays, so glitch power is left out. The worst drops lie at tile 3 (VSS) and tile 5 (VDD),
-and inside the tile under its clock buffers.
+and inside the tile, for VDD, beside a group of clock buffers near its centre.
 Drop in the SoC's grid above the landings is outside the block's 2%.
 
 8 What the SoC provides
