@@ -341,11 +341,13 @@ E elements lands 34 + E cycles after its start, so that update has landed at mos
 the row's start of the previous frame, which is when the exchange is requested. For row 0 (E = 16)
 it lands 13 cycles before the row's start of the frame that needs the group, and 29 cycles remain
 until the row's diagonal read of the bank, 16 cycles after that start. The writeback can begin one
-cycle after the landing. The worst port demand in that window is two rows' exchanges of at most 9
-port cycles each. An exchange can still be open when its row starts the frame (in tiles 0 to 2),
-but its prefetch is complete before the row's first read. Writebacks for a readout and
-readout reads start only when no exchange waits, and a readout burst already running finishes its
-four reads first.
+cycle after the landing. The read-modify-write of the shared word holds the port for 4 cycles,
+until its read returns, so an exchange holds the port for 11 cycles in the forward row and 5 in the
+backward row of tiles 0 to 3, and for 9 and 7 cycles in tiles 4 to 7. The worst port demand in that
+window is the two rows' exchanges, 16 port cycles in every tile. An exchange can still be open
+when its row starts the frame (in tiles 0 to 2), but its prefetch is complete before the row's first
+read. Writebacks for a readout and readout reads start only when no exchange waits, and a readout
+burst already running finishes its four reads first.
 
 6.4 Clear
 ---------
@@ -985,7 +987,7 @@ Snapshot crossing time                 681 cycles      row 15 start 645 + 36
 Steady diagonal, full scale, k = 10    16,388 LSB      46,341 / 64 x 22.63
 Factor headroom at that point          6.0 dB          32,767 / 16,388
 Exchange window                        29 cycles       section 6.3
-Worst exchange demand                  18 port cycles  two rows x (writeback 5 + prefetch 4)
+Worst exchange demand                  16 port cycles  11 + 5 in tiles 0 to 3, 9 + 7 in 4 to 7
 Group switch cost                      21 cycles       one empty frame (section 7.3)
 Readout wait for the last update       681 cycles      crossing time of the last snapshot
 =====================================  ==============  ========================================
