@@ -596,7 +596,7 @@ ring_clock at the ports in either direction. The scan shift simulation runs with
 10.2 Clock distribution
 -----------------------
 
-core_clock enters on the west edge just above the snapshot buffers, level with the channel
+core_clock enters on the west edge just above the snapshot buffers, 7 um above the channel
 between the two tile rows. A trunk of BUFx16f repeaters, one every 60 um, runs from a root buffer
 beside the port east along that channel. Each tile has its own leg from the spine node nearest
 its clock pin, with BUFx12f repeaters every 60 um and a BUFx12 pin buffer beside the pin, which is
@@ -669,9 +669,9 @@ The block is a rectangle of 542.592 x 360.720 um (1.50:1), drawn below with sout
 The outline was fixed at RTL freeze from the measured tile, which its own floorplan script sizes
 from the cell area at 58% starting utilization. Every size and position in this section is
 computed by the floorplan scripts from the rules given here, and the figures are those of the
-routed databases of record, run R19 (tile) and run R20 (top), both built by the closure run Z1.
-The closure run Z2, from an empty build folder, rebuilt them as R21 and R22, byte-identical in
-netlists, views and SPEF, and its sign-off runs S24 and S25 read the same figures.
+routed databases of record, run R23 (tile) and run R25 (top), both built by the closure run Z4.
+The tile is the same layout as the earlier tiles R19 and R21, and the top's outline, macros and
+pins are those of the earlier tops R20 and R22.
 
 ::
 
@@ -703,7 +703,7 @@ power.
 -----------------
 
 The tile's floorplan script computes the outline from the cell area of the synthesized netlist
-after the scan swap. Its steps are listed in the table below with the figures of run R19.
+after the scan swap. Its steps are listed in the table below with the figures of run R23.
 
 =====================  ===================  ======================================================
 Quantity               Value                Derivation
@@ -734,7 +734,7 @@ outline (section 11.3). A square tile of the same area would give an outline of 
 --------------
 
 Every tile pin is on M4, on the west or the east edge. The pins are listed in the table below
-from south to north, with their heights in the tile of run R19 in R0.
+from south to north, with their heights in the tile of run R23 in R0.
 
 =====================================  ==========  ==================  ===================
 Pins                                   Edge        y (um)              Rule
@@ -790,7 +790,7 @@ west column never takes less than 43.2 um, with which the tile array would give 
 1.38:1, so it takes the width that the 3:2 outline leaves.
 
 The macros stand as listed in the table below, for column c = 0 to 3 (lower-left corner of each
-placed outline, run R20). Every macro is fixed, and the gap between each store and its tile is a
+placed outline, run R25). Every macro is fixed, and the gap between each store and its tile is a
 placement blockage that carries only the store nets.
 
 ===============  ===============  =================  ========  ===========
@@ -818,8 +818,8 @@ readout_request_ready and readout_valid, which core_reset_n forces low through l
 about 110 um of the reset pin. The west edge carries the clocks, the resets, the ring and the
 test pins on M4 at a pitch of 0.96 um (20 M4 tracks). core_reset_n enters 4 um below the first
 snapshot buffer, beside the feeder and the south interface. core_clock enters at y = 199.356 um,
-3 um above the second snapshot buffer and level with the channel between the tile rows, where its
-trunk starts (section 10.2). The ring and test pins enter from 4.32 um below the north edge
+3 um above the second snapshot buffer and 7 um above the channel between the tile rows, along
+which its trunk runs (section 10.2). The ring and test pins enter from 4.36 um below the north edge
 downward, beside the ring logic.
 
 11.5 Slice placement
@@ -829,7 +829,7 @@ Inside the tile, the boundary and rotation units are bit-sliced arrays. The plac
 every pipeline register of both units on a computed site, with slice columns in bit order along x
 and pipeline stages along y, and each register stays within 1 um of its site after legalization
 and in the routed tile. Direction nets run along a stage row across every slice, so their buffers
-go in the same stage row. In the routed tile of run R19 the 3,843 scripted registers stand at most
+go in the same stage row. In the routed tile of run R23 the 3,843 scripted registers stand at most
 0.000 um from their sites.
 
 11.6 Cell counts
@@ -837,29 +837,29 @@ go in the same stage row. In the routed tile of run R19 the 3,843 scripted regis
 
 The plan sized the tile at 25,000 cells and the top's own logic at 14,000, about 214,000 cells in
 the block. The counts as built are listed in the table below, from the synthesized and final
-netlists of runs R19 and R20. They count standard cells only, without macros and without the
+netlists of runs R23 and R25. They count standard cells only, without macros and without the
 physical-only tap cells.
 
 =======================  ========  ============  ========  ========
 Level                    Plan      Synthesized   Routed    Run
 =======================  ========  ============  ========  ========
-kitale_tile              25,000    56,459        64,717    R19
-kitale_ice, own cells    14,000    7,278         13,326    R20
-Block, 8 tiles and top   214,000   458,950       531,062   R19, R20
+kitale_tile              25,000    56,459        64,717    R23
+kitale_ice, own cells    14,000    7,325         13,774    R25
+Block, 8 tiles and top   214,000   459,003       531,510   R23, R25
 =======================  ========  ============  ========  ========
 
 The routed cells fall into the classes listed in the table below.
 
 =============================  ==================  =================
-Class                          kitale_tile (R19)   kitale_ice (R20)
+Class                          kitale_tile (R23)   kitale_ice (R25)
 =============================  ==================  =================
-Flip-flops and latches         6,788               1,459
+Flip-flops and latches         6,788               1,460
 Clock gates                    65                  0
-Hold buffers                   6,250               1,590
-Other buffers and inverters    11,420              5,792
+Hold buffers                   6,250               1,673
+Other buffers and inverters    11,420              6,095
 Tie cells                      0                   159
-Logic                          40,194              4,326
-Total                          64,717              13,326
+Logic                          40,194              4,387
+Total                          64,717              13,774
 =============================  ==================  =================
 
 The tile is 2.3 times its estimate at synthesis, with no function cut and nothing added. The
@@ -871,13 +871,13 @@ unit and 48 in the rotation unit, two each), which synthesis maps to prefix adde
 period, and with the eight compensations and the bank multiplexers they make up the logic.
 CONTEXT_GROUPS stays at 2, the low end of its range and the value nearest the estimate. Routing
 added 8,258 cells to the synthesized tile. Of the 6,250 hold buffers, 3,963 sit on scan links
-between neighbouring flip-flops (traced on the final netlist of R19), and the clock tree takes
-1,701 cells.
+between neighbouring flip-flops (traced on the final netlist of R19, the same as R23's), and the
+clock tree takes 1,701 cells.
 
-The top's own logic holds 1,453 flip-flops (584 in the readout control, of which 512 form its
+The top's own logic holds 1,454 flip-flops (584 in the readout control, of which 512 form its
 four-word output buffer, 419 in the feeder and 210 on the fold loop) and no arithmetic beyond
-counters, so it came to about half its estimate. Routing added 6,048 cells: 1,590 hold buffers,
-4,295 buffers and inverters of the clock tree, the long wires across the die and the ports, 157
+counters, so it came to about half its estimate. Routing added 6,449 cells: 1,673 hold buffers,
+4,613 buffers and inverters of the clock tree, the long wires across the die and the ports, 157
 tie cells (159 in all, 129 of them on tile 7's unused readout input) and the 6 lock-up latches of
 the scan chains. The block as a whole holds 2.5 times the cells of the plan.
 
@@ -910,7 +910,7 @@ right and top edges, where the rails ran 4.3 um beyond the last strap, and under
 buffers, so in the M1 and M2 rails and the M5 straps. Halving the M5 pitch and centring both
 strap sets halves both, and the tile of record reads 0.156% (section 12.3).
 
-The tile's power in its sign-off run (28.35 mW on the sustained workload, run S20) is 2.8 times
+The tile's power in its sign-off run (28.35 mW on the sustained workload, run S32) is 2.8 times
 the plan's estimate of 10 mW, which puts the tile array at 2.1 W/mm2 against 1.4 W/mm2.
 
 12.2 Top grid
@@ -951,20 +951,20 @@ M7 and M8 were therefore made twice as dense, and the tile grid puts one VDD and
 The sign-off analysis feeds each rail at 385 points: eleven M9 straps, seven landings on each
 (VDD centred at y = 25 + 50m um, VSS at y = 50 + 50m um, m = 0 to 6), and five points 2.5 um
 apart along each 10 um landing. The drops at both levels are listed in the table below, from the
-sign-off runs of the closure run Z1 (Z2's S24 and S25 read the same). The top's power counts every tile at its own 28.35 mW and
-every SRAM at what its Liberty states (about 5.0 mW each on the workload), whose Liberty is
-typical-only, so the top's figures and the sums are estimates.
+sign-off runs of the closure run Z4 (S32 on R23 and S33 on R25). The top's power counts every tile
+at its own 28.35 mW and every SRAM at what its Liberty states (about 5.0 mW each on the
+workload), whose Liberty is typical-only, so the top's figures and the sums are estimates.
 
 =================  ======  ===================  ===================  ==================  ===========
 Level              Limit   VDD                  VSS                  Power               Run
 =================  ======  ===================  ===================  ==================  ===========
-kitale_tile        0.3%    0.156% (1.09 mV)     0.136% (0.96 mV)     28.35 mW            S20 on R19
-kitale_ice         1.7%    1.267% (8.87 mV)     1.312% (9.18 mV)     283.1 mW, estimate  S21 on R20
+kitale_tile        0.3%    0.156% (1.09 mV)     0.136% (0.96 mV)     28.35 mW            S32 on R23
+kitale_ice         1.7%    1.267% (8.87 mV)     1.313% (9.19 mV)     283.3 mW, estimate  S33 on R25
 Sum of the levels  2.0%    1.42%, estimate      1.45%, estimate      n/a                 n/a
 =================  ======  ===================  ===================  ==================  ===========
 
-The top's worst points lie at tiles 5 and 3 (VDD at tile 5, VSS at tile 3), and the tile's under
-its clock buffers.
+The top's worst points lie at tiles 5 and 3 (VDD at tile 5, VSS at tile 3). The tile's worst VDD
+point lies beside a group of clock buffers near its centre.
 
 13 Derived sizes and margins
 ============================
