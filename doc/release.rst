@@ -12,9 +12,12 @@ Z4, one ``make THREADS=8 signoff`` at commit 0348554 (tile R23, top R25; record:
 Z4), whose build folder the hand-off and the release bars read. Z4's tile came from ``make
 tile-all`` in the same build folder; Z5, one make THREADS=8 signoff in a clean clone of commit
 6bb0cf8 with an empty build folder, rebuilt both layouts with the same netlists, DEF, SPEF and
-tile views; it was stopped during the top's sign-off (section 3). The release commit adds to 0348554 the records of these runs, the
-documents, the hand-off's default run names and the figures of the top's early and late models on
-R25 (run V2); no input of a database build or of a sign-off check differs.
+tile views; it was stopped during the top's sign-off (section 3). The release commit adds to
+0348554 the records of these runs, the documents, the hand-off's default run names and the figures
+of the top's early and late models on R25 (run V2); no input of a database build or of a sign-off
+check differs. After the tag, the specification (sections 6.3, 9.1, 11 and 12) and the integration
+notes (sections 6 and 7) were corrected, and Z6 and the DRC draws D3 and D4 ran on main; the
+hand-off's files are unchanged.
 
 Release 1.2 (commit b879ab1) carried the layouts from before the RTL change of commit bc00cfb
 (tile R21, top R22). 1.3 carries that change (record B2): the status handshake of the
@@ -35,9 +38,10 @@ Sign-off, kitale_tile  S32: SIGNOFF PASS, 27 checks passed, record unchanged
 Sign-off, kitale_ice   S33: SIGNOFF PASS, 29 checks passed, figures recorded
 Release bars           S34 (tile) SIGNOFF PASS, 28 checks; S35 (top) SIGNOFF PASS, 30 checks
 Project's own scripts  every one passes in Z4 (section 5)
-Repeat from scratch    Z5 at 6bb0cf8, empty build folder: tile R26 and top R27, the same
-                       netlists, DEF, SPEF and tile views as R23 and R25; S36 SIGNOFF PASS,
-                       every own script passing; stopped during the top's sign-off (S37)
+Repeat from scratch    Z5 at 6bb0cf8 and Z6 at 2f48d36, empty build folders: tiles R26 and
+                       R28 and tops R27 and R29, the same netlists, DEF, SPEF and tile views
+                       as R23 and R25; S36 and S38 SIGNOFF PASS, every own script passing;
+                       both stopped during the top's sign-off (S37, S39)
 Signed off             yes: SIGNOFF PASS at both levels in Z4 and with the release bars,
                        every own script passing
 =====================  ====================================================================
@@ -102,7 +106,10 @@ checks (top-clock-report, top-check-routed, top-tile-pin-slew, top-scan-shift, f
 flat-timing, vt-share, xcheck). Each step runs even when one before it has failed. In Z2 the tile
 took 82 minutes to its views, and the whole run 212.9 minutes (3 h 33 min) from an empty build
 folder. Z5 ran 347 minutes (21:29 to 03:17 UTC) from an empty build folder, beside the release bars
-and hand-off runs of this release, and was stopped during the top's sign-off.
+and hand-off runs of this release, and was stopped during the top's sign-off. Z6, beside two DRC
+draws for its first 155 minutes, took 124 minutes to the tile's views, 280 minutes to the top's
+GDS and 333 minutes to the end of the top's own checks, and was stopped 67 minutes into the top's
+sign-off.
 
 4 Tools
 =======
@@ -145,13 +152,13 @@ Release bars                 kitale_tile  S34 on R23   SIGNOFF PASS, 28 checks (
                                                        19 of 19 figures)
 Release bars                 kitale_ice   S35 on R25   SIGNOFF PASS, 30 checks (record compared:
                                                        21 of 21 figures)
-Sign-off command, repeat     both         S36, S37     Z5 from an empty build folder: S36 SIGNOFF
-                                                       PASS (26 checks, lock not applicable in the
-                                                       clone); S37 stopped before its DRC ended
-DRC, second and third draw   kitale_ice   D1, D2       0 violations on another 407 windows each
-                                                       (--seed 2 and 3), on R20 and R22, before
-                                                       the top was laid out again; not repeated on
-                                                       R25
+Sign-off command, repeat     both         S36 to S39   Z5 and Z6 from empty build folders: S36
+                                                       and S38 SIGNOFF PASS (S38 27 checks, lock
+                                                       included); S37 and S39 stopped before
+                                                       their DRC ended
+DRC, second and third draw   kitale_ice   D3, D4       0 violations on another 407 windows each
+                                                       (--seed 2 and 3) on R25, as D1 and D2 on
+                                                       the earlier tops R20 and R22
 Timing models at chip level  kitale_ice   V2 on R25    written models optimistic by up to 59.6 ps
                                                        in checks, 108.9 ps on an early output at
                                                        SS; early and late models read back within
@@ -190,9 +197,9 @@ Hand-off read-back           both         bac9973      25 of 25 views read back
 The following were not run, or were run only in part:
 
 - DRC on the whole die: the sign-off deck runs on a sample of 10 um windows (407 of the top's
-  2,035 in S33 and S35, 36 of the tile's 153 in S32). On the earlier tops R20 and R22, D1 drew
-  another 407 of the top's windows with --seed 2 and D2 another 407 with --seed 3; neither draw
-  was repeated on R25. The other windows were not checked.
+  2,035 in S33 and S35, 36 of the tile's 153 in S32). On R25, D3 drew another 407 of the top's
+  windows with --seed 2 and D4 another 407 with --seed 3, with 0 violations. The overlap of the
+  three draws was not counted, and the other windows were not checked.
 - LVS with devices: the kit has no LVS deck, so sign-off traced the GDS's metal and vias to the
   cells' pins, took the SRAMs as their abstracts and did not look inside the tiles at the top.
 - Timing of the SRAMs at SS and FF: their Liberty is typical-only and carries 10% of derate, so

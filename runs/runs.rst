@@ -101,6 +101,13 @@ R26  6bb0cf8      kitale_tile  routed, GDS         +20.9        0          +6.2 
 S36  6bb0cf8      kitale_tile  sign-off PASS       +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       z5_release_1_3.rst
 R27  6bb0cf8      kitale_ice   routed, ECOs, GDS   +6.8         0          +4.8 (FF)   0         0    1,826       z5_release_1_3.rst
 F14  6bb0cf8      both         flat timing, modes  +1.1         0          +7.3 (FF)   n/a       n/a  n/a         z5_release_1_3.rst
+D3   8f72ebc      kitale_ice   DRC, second draw    n/a          n/a        n/a         n/a       0    n/a         z6_make_signoff.rst
+D4   8f72ebc      kitale_ice   DRC, third draw     n/a          n/a        n/a         n/a       0    n/a         z6_make_signoff.rst
+Z6   2f48d36      both         make signoff, stop  n/a          n/a        n/a         n/a       n/a  n/a         z6_make_signoff.rst
+R28  2f48d36      kitale_tile  routed, GDS         +20.9        0          +6.2 (FF)   0         0    8,228       z6_make_signoff.rst
+S38  2f48d36      kitale_tile  sign-off PASS       +20.9        n/a        +8.1 (FF)   n/a       n/a  8,228       z6_make_signoff.rst
+R29  2f48d36      kitale_ice   routed, ECOs, GDS   +6.8         0          +4.8 (FF)   0         0    1,826       z6_make_signoff.rst
+F15  2f48d36      both         flat timing, modes  +1.1         0          +7.3 (FF)   n/a       n/a  n/a         z6_make_signoff.rst
 ===  ===========  ===========  ==================  ===========  =========  ==========  ========  ===  ==========  ====================
 
 RTL freeze

@@ -37,7 +37,7 @@ release bars (`--release`) pass on both (S34, tile, 28 checks; S35, top, 30 chec
 with the record), `make handoff` built the hand-off at commit bac9973 with every view read back
 (25 of 25), and the top's early and late models were rebuilt on R25 (run V2). The record is
 runs/z5_release_1_3.rst. Release 1.2 (tag 1.2, commit b879ab1) carries the layouts from before the
-RTL change (R21, R22). Z5, one `make THREADS=8 signoff` in a clean clone of 6bb0cf8 with an empty build folder, rebuilt R23 and R25 with identical netlists, DEF, SPEF and tile views (R26, R27), passed the tile's sign-off (S36) and every own script, and was stopped during the top's sign-off after 347 minutes.
+RTL change (R21, R22). Z5, one `make THREADS=8 signoff` in a clean clone of 6bb0cf8 with an empty build folder, rebuilt R23 and R25 with identical netlists, DEF, SPEF and tile views (R26, R27), passed the tile's sign-off (S36) and every own script, and was stopped during the top's sign-off after 347 minutes. Z6, one `make THREADS=8 signoff` in a clean clone of 2f48d36 beside the locked limits with an empty build folder, did the same again (R28, R29; GDS differing from R23's and R25's in dates alone), passed the tile's sign-off (S38, lock included) and every own script (flat timing F15 as F13), and was stopped 67 minutes into the top's sign-off (S39), every check that had reported having passed. The record is runs/z6_make_signoff.rst.
 
 - Tile R23: setup +20.9 ps at SS, hold +8.1 ps at FF in sign-off S32 (27 checks passed); IR drop
   0.156% VDD and 0.136% VSS at 28.35 mW. The tile's scan shift, clock report (every corner and
@@ -99,15 +99,15 @@ and are estimates.
 
 | Item | State |
 |---|---|
-| Specification, interface, integration notes, design review, release notes | written (doc/); the release notes and integration notes sections 4 (clocks) and 9.4 (timing models) give the figures of Z4 (R23, R25) and V2; the other layout figures come from Z1's runs R19/S20 and R20/S21 (the top before the change of bc00cfb) and name those runs; the interface describes the RTL of bc00cfb |
+| Specification, interface, integration notes, design review, release notes | written (doc/); the layout figures of the specification (sections 11 and 12), the integration notes and the release notes come from Z4 (R23/S32, R25/S33) and V2; the design review cites the runs of its time; the interface describes the RTL of bc00cfb |
 | Reference model and its accuracy test | passes (model/test_model.py) |
 | RTL and testbench, both levels | frozen at 81bab48; changed since at the top by 7f04b1f (fetch register) and bc00cfb (status crossing, forced readout take, two bench runs); every bench run passes at both levels |
-| `make signoff` | Z4 at 0348554: status 0 in 141.7 minutes, SIGNOFF PASS at both levels, every own script passes; its tile came from `make tile-all` in the same build folder (Z2 at 072e67f, before the change, ran from an empty build folder); Z5 at 6bb0cf8 from an empty build folder rebuilt the same layouts and passed every step but the top's sign-off, which was stopped before its DRC ended |
+| `make signoff` | Z4 at 0348554: status 0 in 141.7 minutes, SIGNOFF PASS at both levels, every own script passes; its tile came from `make tile-all` in the same build folder (Z2 at 072e67f, before the change, ran from an empty build folder); Z5 at 6bb0cf8 from an empty build folder rebuilt the same layouts and passed every step but the top's sign-off, which was stopped before its DRC ended; Z6 at 2f48d36 from an empty build folder, beside the locked limits, did the same again: tile and top rebuilt byte for byte but for dates, S38 SIGNOFF PASS, every own script passes; the top's sign-off S39 was stopped after 67 minutes, before its DRC ended |
 | Tile R23: GDS, views, sign-off S32 | SIGNOFF PASS (S32, 27 checks) |
 | Top R25: GDS, sign-off S33 | SIGNOFF PASS (S33, 29 checks) |
 | Release bars | S34 (tile, R23) SIGNOFF PASS, 28 checks, and S35 (top, R25) SIGNOFF PASS, 30 checks, at 6bb0cf8 on Z4's build, record compared (19 of 19 and 21 of 21 figures) |
 | Own scripts (scan shift, clock reports, floorplan and slice checks, pin slew, func-mode scan_in proof, flat timing F13, SLVT share, four-state check) | all pass in Z4 |
-| More DRC draws on the top (D1, D2) | on R20 and R22 (before the change): 0 violations on each further 407 of the 2,035 windows; not repeated on R25 |
+| More DRC draws on the top (D3, D4) | on R25: 0 violations on each further 407 of the 2,035 windows (--seed 2 and 3), as D1 and D2 on R20 and R22; the overlap of the draws was not counted |
 | Store-port proofs (`make mutant-proofs`) | on the whole tile at every tile index: no flush meets an open writeback, no prefetch is cut, every bank read finds its prefetch complete; specification section 6.3 corrected after them (design review C19) |
 | Chip-level timing models (V2) | early and late models of kitale_ice at SS, TT and FF with the block's on-chip variation, on R25; every clocked figure read back within 0.01 ps |
 | Hand-off (`make handoff`) | built at commit bac9973 from R23/S32 and R25/S33 (release 1.3): 25 of 25 views read back, every sign-off input among them the same file |
